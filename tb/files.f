@@ -1,0 +1,3 @@
+tb/iprs_model_pkg.sv
+tb/iprs_packet_pkg.sv
+tb/iprs_tb.sv
