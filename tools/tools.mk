@@ -1,0 +1,9 @@
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+
+# synthesis: netlist, reports and counts in the stage folder
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(RTL_LIST) -platform $(PLATFORM_DIR) -out $(BUILD)/synth \
+            -threads $(THREADS) -parse_depth $(PARSE_DEPTH)
+
+# layout: one Tcl script of flow/ a stage
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash
