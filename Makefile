@@ -1,0 +1,131 @@
+THREADS ?= 8
+PARSE_DEPTH ?= 112
+RTL_LIST ?= rtl/files.f
+
+BUILD := build/iprs
+PLATFORM_DIR := $(BUILD)/platform
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+FLOW_HOME ?= /opt/orfs/flow
+INSTALLED_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+export IPRS_PLATFORM := $(PLATFORM_DIR)
+export IPRS_BUILD := $(BUILD)
+export IPRS_THREADS := $(THREADS)
+
+RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.f $(dir $(RTL_LIST))*.sv $(dir $(RTL_LIST))*.svh $(dir $(RTL_LIST))*.v)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(STAMPS)/platform.sum
+
+.PHONY: all platform synth floorplan swap global stitch place clean check-layout check-layout-fails FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage reruns when the content of its inputs changes: each sum file is rewritten only when the hash
+# of those contents and of the stage's variables differs from the one it holds.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a stage with its log and its wall time
+define run
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	( $(2) ) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	echo "$(1) $$((end - start)) s exit $$status" >> $(BUILD)/reports/times.txt; \
+	tail -n 5 $(LOGS)/$(1).log; \
+	exit $$status
+endef
+
+# seven-metal platform
+$(STAMPS)/platform.sum: flow/tech7.tcl FORCE
+	$(call stamp,flow/tech7.tcl,$(INSTALLED_PLATFORM))
+
+$(PLATFORM_DIR)/done: $(STAMPS)/platform.sum
+	rm -rf $(PLATFORM_DIR)
+	$(call run,platform,tclsh flow/tech7.tcl $(INSTALLED_PLATFORM) $(PLATFORM_DIR))
+	touch $@
+
+platform: $(PLATFORM_DIR)/done
+
+# synthesis
+$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(STAMPS)/platform.sum FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(STAMPS)/platform.sum,$(PARSE_DEPTH))
+
+$(BUILD)/synth/iprs.v: $(STAMPS)/synth.sum $(PLATFORM_DIR)/done
+	$(call run,synth,$(SYNTH_RUN))
+
+synth: $(BUILD)/synth/iprs.v
+
+# floorplan: outline, macros, pins, taps, power grid
+$(STAMPS)/floorplan.sum: $(BUILD)/synth/iprs.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/synth/iprs.v flow/floorplan.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/floorplan/floorplan.odb: $(STAMPS)/floorplan.sum $(PLATFORM_DIR)/done
+	$(call run,floorplan,$(LAYOUT_RUN) flow/floorplan.tcl)
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+# scan flip-flop swap
+$(STAMPS)/swap.sum: $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/swap/swap.odb: $(STAMPS)/swap.sum
+	$(call run,swap,$(LAYOUT_RUN) flow/scan_swap.tcl)
+
+swap: $(BUILD)/swap/swap.odb
+
+# global placement
+$(STAMPS)/global.sum: $(BUILD)/swap/swap.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/swap/swap.odb flow/global_place.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/global/global.odb: $(STAMPS)/global.sum
+	$(call run,global,$(LAYOUT_RUN) flow/global_place.tcl)
+
+global: $(BUILD)/global/global.odb
+
+# scan stitching by location
+$(STAMPS)/stitch.sum: $(BUILD)/global/global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/global/global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/stitch/stitch.odb: $(STAMPS)/stitch.sum
+	$(call run,stitch,$(LAYOUT_RUN) flow/scan_stitch.tcl)
+
+stitch: $(BUILD)/stitch/stitch.odb
+
+# detailed placement and repair
+$(STAMPS)/place.sum: $(BUILD)/stitch/stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/stitch/stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/place/iprs.odb: $(STAMPS)/place.sum
+	$(call run,place,$(LAYOUT_RUN) flow/detail_place.tcl)
+
+place: $(BUILD)/place/iprs.odb
+
+# floorplan and scan check of the placed layout
+check-layout: $(BUILD)/place/iprs.odb
+	CHECK_LAYOUT=$(BUILD)/place/iprs.odb $(LAYOUT_RUN) scripts/check_layout.tcl
+
+# the same check on a damaged copy must fail
+check-layout-fails: $(BUILD)/place/iprs.odb
+	@mkdir -p $(BUILD)/tests $(LOGS)
+	DAMAGE_INPUT=$(BUILD)/place/iprs.odb DAMAGE_OUTPUT=$(BUILD)/tests/damaged.odb $(LAYOUT_RUN) tests/cases/damage_layout.tcl > $(LOGS)/damage.log 2>&1
+	@grep '^damage:' $(LOGS)/damage.log
+	@if CHECK_LAYOUT=$(BUILD)/tests/damaged.odb $(LAYOUT_RUN) scripts/check_layout.tcl > $(LOGS)/check_damaged.log 2>&1; then \
+	  cat $(LOGS)/check_damaged.log; echo "check-layout-fails: the check passed a damaged layout"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(LOGS)/check_damaged.log
+	@for item in macros pin_sides scan_chains; do \
+	  grep -q "^FAIL $$item " $(LOGS)/check_damaged.log || { echo "check-layout-fails: $$item was not reported"; exit 1; }; \
+	done
+	@echo "check-layout-fails: the check failed the damaged layout on each fault"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,67 @@
+# paths and threads
+set build [expr {[info exists ::env(IPRS_BUILD)] ? $::env(IPRS_BUILD) : "build/iprs"}]
+set platform [expr {[info exists ::env(IPRS_PLATFORM)] ? $::env(IPRS_PLATFORM) : "$build/platform"}]
+set threads [expr {[info exists ::env(IPRS_THREADS)] ? $::env(IPRS_THREADS) : 8}]
+set reports $build/reports
+
+# library
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set sram_master fakeram7_64x256
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+
+# floorplan
+set target_utilization 0.46
+set aspect 1.3
+set core_margin 1.08
+
+# Each facing pair merges its two banks into one lane in the channel, so about one macro's worth of
+# signal nets (256 write data, 256 read data toward the pd_* pins, address and controls) runs
+# vertically through each channel. They use M3 and M5 at their pitch, half of the tracks usable.
+set channel_nets 523
+set channel_track_share 0.5
+set channel_pitches {0.036 0.048}
+set macro_halo 1.08
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_north_layer M5
+set corner_keepout 2.0
+
+# taps
+set tap_distance 25
+
+# power grid
+# Rails repeat every two rows, VSS first. The strap pitch is a whole number of rail pairs, and the
+# M6 straps of the two nets sit an odd number of rows apart, so each lies on a rail of its own net.
+set rail_width 0.018
+set strap_layer_horizontal M6
+set strap_layer_vertical M7
+set strap_pitch 6.48
+set vertical_strap_width 0.544
+set horizontal_strap_width 0.288
+set horizontal_strap_offset 0.54
+set horizontal_strap_spacing 2.97
+set strap_share_limit 0.30
+set cut_pitch {0.34 0.08}
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# scan
+set scan_chains 32
+
+# repair
+set setup_margin 0.0
+set slew_margin 10
+set capacitance_margin 10
