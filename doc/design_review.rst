@@ -4,7 +4,9 @@ Paulownia-IPRS design review
 The plan was reviewed from the requirements and the plan alone, before design work began, for faults in
 ordinary operation, at limits, on errors and on mode changes, and against the budgets. Each finding below
 was shown with a failing case, and the plan was changed as stated. The last column names the test or run
-that covers the finding and says whether it has run.
+that covers the finding and says whether it has run. The shorter pipeline that followed the first
+synthesis was reviewed the same way, from the requirements, the plan and the specification alone, and its
+findings are DR-10 to DR-12.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,25 @@ that covers the finding and says whether it has run.
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.
      - ``pd_*`` pins are spread along the whole north edge on M5 over the macros.
      - Layout check script: pin sides and pitches on the placed run, with no pin overlap.
+   * - DR-10
+     - serious
+     - The pipeline was shortened from L = 12 to L = 10 after the first synthesis, because edges 9 and 10
+       only carried the finished vector. If the side-band line, the read address offset, the read bank and
+       read enable or the reply carry keep their old lengths, ``pd_*`` markers leave two cycles after their
+       data, or a read returns the word written two cycles before.
+     - Every delay is derived from the output edge, and the delay-line distance is L - 3 = 7 (odd).
+     - Every bench run compares each output word and its markers with the model at latency 11 and prints
+       ``FIGURE latency_cycles``.
+   * - DR-11
+     - minor
+     - At L = 10 there are no spare carry stages left. Splitting one stage gives L = 11 and an even
+       write-to-read distance of 8, so every read meets a write in one bank.
+     - Stages are added in pairs, or a single added stage moves the SRAM write to edge 1 (Sizes and
+       margins in the specification).
+     - No run has needed an added stage.
+   * - DR-12
+     - minor
+     - A delay-line address counter that a reset clears while words are in flight reads those words from
+       the wrong addresses, so words accepted before the reset do not drain normally.
+     - The counter is cleared only while no accepted word waits between write and read.
+     - Bench run ``test=reset`` (reset in mid-packet with words in flight).

@@ -40,9 +40,9 @@ Normal operation
 ----------------
 
 A word that is on ``agg_*`` with ``agg_valid`` high in cycle t, while ``rst_n`` is high, is accepted. It leaves
-on ``pd_*`` with ``pd_valid`` high in cycle t + 12, with its data and markers unchanged. In the same cycle,
+on ``pd_*`` with ``pd_valid`` high in cycle t + 10, with its data and markers unchanged. In the same cycle,
 ``hv0_valid`` is high with the vector of the packet that starts in half 0 of that word, if one does, and
-``hv1_valid`` likewise for half 1. The latency is 13 cycles port to port for every word and every vector, and
+``hv1_valid`` likewise for half 1. The latency is 11 cycles port to port for every word and every vector, and
 does not depend on traffic, configuration or packet length.
 
 While ``pd_valid`` is low, ``pd_data`` holds the last valid word, and ``pd_sop``, ``pd_eop``, ``pd_eop_byte``
@@ -70,7 +70,7 @@ configuration packet that is errored, ends      Nothing changes. The reply has t
 after the next word, has another operation      returns zero.
 code, or an address outside the map
 reset in mid-packet                             A closing word (zero data, ``pd_eop`` and ``pd_err`` set in
-                                                region 0, ``pd_eop_byte`` zero, no start) leaves 12 cycles after
+                                                region 0, ``pd_eop_byte`` zero, no start) leaves 10 cycles after
                                                 the first reset cycle. Words accepted before the reset leave
                                                 normally. Words on the bus while ``rst_n`` is low are not
                                                 accepted.

@@ -47,7 +47,7 @@ Slices and the header window
 Slice 0 parses the packet that starts in half 0 of a word, and slice 1 the packet that starts in half 1.
 Each slice builds a header window of ``PARSE_DEPTH`` bytes from the start word and the next word. Window byte
 i is byte 8s+i of the two words taken as one 256-byte string, where s is the start region. ``PARSE_DEPTH`` is
-a parameter of 96 to 128 bytes in steps of 8, set to 112.
+a parameter of 96 to 128 bytes in steps of 8, set to 96 (see Sizes and margins).
 
 The next word is the word that the ingress passes on in the following cycle, a closing word after reset
 included. If the ingress passes none in that cycle, the next word is taken as 128 zero bytes with no
@@ -349,7 +349,7 @@ Pipeline and latency
 
 Latency is counted port to port, from the cycle in which a word is on ``agg_*`` to the cycle in which its
 data and the vectors of its starts are on ``pd_*`` and ``hv*``. The input register captures the word at edge
-0 and the output registers launch it at edge 12, so the latency is 13 cycles against a limit of 20.
+0 and the output registers launch it at edge 10, so the latency is 11 cycles against a limit of 20.
 
 =====  ====================  ==============================================================================
 edge   unit                  work
@@ -359,12 +359,12 @@ edge   unit                  work
                              replicated, packet length within the window
 2      ``iprs_window``       8:1 steering of ``PARSE_DEPTH`` bytes per slice, bytes past the end zeroed;
        ``iprs_config``       configuration snapshot and operation; SRAM write of the previous word
-3-10   ``iprs_parse_chain``  decoders, one or two stages per layer, window realigned once per layer
-11     ``iprs_vector``       vector assembly and configuration replies; SRAM read
-12     ``iprs_egress``       output registers of ``hv*`` and ``pd_*``
+3-8    ``iprs_parse_chain``  decoders, one or two stages per layer, window realigned once per layer
+9      ``iprs_vector``       vector assembly and configuration replies; SRAM read
+10     ``iprs_egress``       output registers of ``hv*`` and ``pd_*``
 =====  ====================  ==============================================================================
 
-The parse chain takes the window register at edge 2 and gives its fields at edge 10. The decoders decide
+The parse chain takes the window register at edge 2 and gives its fields at edge 8. The decoders decide
 from a few bytes at each candidate offset in parallel, and each realignment drops the bytes below the new
 offset, so that the windows that later stages carry stay short. Fields go into narrow registers as soon as
 they are known.
@@ -375,8 +375,10 @@ Delay line
 ``iprs_delay_line`` holds two banks of four ``iprs_sram`` wrappers around the ASAP7 ``fakeram7_64x256``
 (64 words of 256 bits, single port). A bank stores 1,024-bit words, one 256-bit lane in each macro. At every
 edge t, bank t mod 2 takes the write and the other bank the read. A word is written at edge 2 from the
-previous-word register and read at edge 11, a distance of 9. The distance is odd, so that a write and a read
-never meet in one bank. The address comes from a free-running counter. The markers, error flags and valid
+previous-word register and read at edge 9, a distance of 7, which is L - 3 for the output edge L. The distance is odd, so that a write and a read
+never meet in one bank. The address comes from a counter that advances in every cycle. Reset clears it
+only while no accepted word waits between its write and its read, so that words accepted before a reset
+are read from their own addresses. The markers, error flags and valid
 bit travel in a flip-flop delay line beside the SRAM, and the read mux picks the bank by parity.
 
 Reset
@@ -532,9 +534,10 @@ Sizes and margins
 
 Throughput and packet rate follow from the bus width and the clock alone (see Throughput). The block
 never stalls, and neither figure depends on the parse depth or has a margin to spend. The pipeline
-(see Pipeline and latency) launches its outputs at edge 12, and the latency limit allows up to edge 19. Up
-to seven stages can be added where a stage misses timing. Because the write-to-read distance of the delay
-line must stay odd, an added stage either moves the SRAM write edge with it or comes with a second one.
+(see Pipeline and latency) launches its outputs at edge 10, and the latency limit allows up to edge 19. Up
+to nine stages can be added where a stage misses timing. The write-to-read distance of the delay line must
+stay odd, so stages are added in pairs, or a single added stage moves the SRAM write to edge 1, from the
+input register, which costs no flip-flops.
 
 The flip-flop budget, by group, is given below. The input, previous-word and egress counts follow from the
 port widths. The others are estimates until the first synthesis gives counts by unit.
@@ -552,7 +555,7 @@ input and previous word      2,155       1,131 input bits (data, markers, source
                                          1,024-bit previous word
 egress                       3,171       two vectors of 1,024 bits with their valid bits, and 1,121
                                          bits of ``pd_*``
-side band and configuration  1,700       97 bits of markers and valid over about ten stages, 352 bits
+side band and configuration  1,700       97 bits of markers and valid over about eight stages, 352 bits
                                          of configuration registers, snapshots, reset copies and the
                                          address counter (estimate)
 total                        24,000      estimate
@@ -582,7 +585,7 @@ about 67 um for the two channels and the east strip. At one pin per 48 nm track,
 need 54 um of the north edge.
 
 The delay line is far deeper than it needs to be. A bank takes a write every second cycle. At the distance
-given in Delay line a word waits while its bank takes four more writes, and at most five of the bank's 64
+given in Delay line a word waits while its bank takes three more writes, and at most four of the bank's 64
 words hold live data. The largest odd distance that the latency limit allows is 15, at which eight words
 are live.
 

@@ -1,5 +1,5 @@
 module iprs #(
-  parameter int PARSE_DEPTH = 112
+  parameter int PARSE_DEPTH = 96
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -174,7 +174,7 @@ module iprs #(
     .out_read_data   (read_data)
   );
 
-  // parse chains, edges 3 to 10, and vectors, edge 11
+  // parse chains, edges 3 to 8, and vectors, edge 9
   logic [1:0]          chain_valid;
   logic [1:0]          chain_reset_n;
   logic [1:0][1023:0]  chain_fields;
@@ -222,7 +222,7 @@ module iprs #(
     );
   end
 
-  // delay line, edges 2 to 11
+  // delay line, edges 2 to 9
   logic          delayed_valid;
   logic [1023:0] delayed_data;
   logic [15:0]   delayed_sop;
@@ -248,7 +248,7 @@ module iprs #(
     .out_err      (delayed_err)
   );
 
-  // output registers, edge 12
+  // output registers, edge 10
   iprs_egress u_egress (
     .clk            (clk),
     .scan_en        (scan_en),

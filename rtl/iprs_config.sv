@@ -38,13 +38,15 @@ module iprs_config (
     end
   end
 
+  // The flip-flops have an inverted output only. Operation code, address and write data are held as
+  // their complement (_n), so that the reply registers and the write multiplexers take them directly.
   for (genvar h = 0; h < 2; h++) begin : g_operation
-    logic       operation_clk;
-    logic       is_config_q;
-    logic       end_accepted_q;
-    logic [7:0] opcode_q;
-    logic [7:0] address_q;
-    logic [15:0] write_data_q;
+    logic        operation_clk;
+    logic        is_config_q;
+    logic        end_accepted_q;
+    logic [7:0]  opcode_n;
+    logic [7:0]  address_n;
+    logic [15:0] write_data_n;
 
     iprs_clock_gate u_gate (
       .clk         (clk),
@@ -57,16 +59,16 @@ module iprs_config (
     always_ff @(posedge operation_clk) begin
       is_config_q <= in_src_port[h] == CONFIG_PORT;
       end_accepted_q <= in_end_accepted[h];
-      opcode_q <= in_operation[h][7:0];
-      address_q <= in_operation[h][15:8];
-      write_data_q <= {in_operation[h][39:32], in_operation[h][47:40]};
+      opcode_n <= ~in_operation[h][7:0];
+      address_n <= ~in_operation[h][15:8];
+      write_data_n <= ~{in_operation[h][39:32], in_operation[h][47:40]};
     end
 
     assign is_config[h] = is_config_q;
     assign end_accepted[h] = end_accepted_q;
-    assign opcode[h] = opcode_q;
-    assign address[h] = address_q;
-    assign write_data[h] = write_data_q;
+    assign opcode[h] = ~opcode_n;
+    assign address[h] = ~address_n;
+    assign write_data[h] = ~write_data_n;
   end
 
   // decode
@@ -188,14 +190,15 @@ module iprs_config (
 
   // snapshot of each slice, edge 2
   // The write of the word before is still pending at this edge, so the snapshot takes it from the decode.
+  // The snapshot registers hold the complement (_n), so that their outputs feed the parse chain directly.
   for (genvar h = 0; h < 2; h++) begin : g_snapshot
-    logic       snapshot_clk;
-    logic [7:0] profile_address;
-    logic [15:0] tpid0_q;
-    logic [15:0] tpid1_q;
-    logic [15:0] vxlan_port_q;
-    logic [15:0] geneve_port_q;
-    logic [8:0]  profile_q;
+    logic        snapshot_clk;
+    logic [7:0]  profile_address;
+    logic [15:0] tpid0_n;
+    logic [15:0] tpid1_n;
+    logic [15:0] vxlan_port_n;
+    logic [15:0] geneve_port_n;
+    logic [8:0]  profile_n;
 
     assign profile_address = {3'b001, in_src_port[h]};
 
@@ -207,18 +210,18 @@ module iprs_config (
     );
 
     always_ff @(posedge snapshot_clk) begin
-      tpid0_q <= tpid0_next;
-      tpid1_q <= tpid1_next;
-      vxlan_port_q <= vxlan_port_next;
-      geneve_port_q <= geneve_port_next;
-      profile_q <= 9'(written({7'd0, profile[in_src_port[h]]}, profile_address, write, address, write_data));
+      tpid0_n <= ~tpid0_next;
+      tpid1_n <= ~tpid1_next;
+      vxlan_port_n <= ~vxlan_port_next;
+      geneve_port_n <= ~geneve_port_next;
+      profile_n <= ~9'(written({7'd0, profile[in_src_port[h]]}, profile_address, write, address, write_data));
     end
 
-    assign out_tpid0[h] = tpid0_q;
-    assign out_tpid1[h] = tpid1_q;
-    assign out_vxlan_port[h] = vxlan_port_q;
-    assign out_geneve_port[h] = geneve_port_q;
-    assign out_profile[h] = profile_q;
+    assign out_tpid0[h] = ~tpid0_n;
+    assign out_tpid1[h] = ~tpid1_n;
+    assign out_vxlan_port[h] = ~vxlan_port_n;
+    assign out_geneve_port[h] = ~geneve_port_n;
+    assign out_profile[h] = ~profile_n;
   end
 
 endmodule

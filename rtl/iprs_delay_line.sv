@@ -16,8 +16,8 @@ module iprs_delay_line (
   output logic [15:0]   out_err
 );
 
-  // written at edge 2, read at edge 11
-  localparam int DISTANCE = 9;
+  // written at edge 2, read at edge 9
+  localparam int DISTANCE = 7;
   localparam int STAGES = DISTANCE + 1;
 
   typedef struct packed {
@@ -28,11 +28,9 @@ module iprs_delay_line (
   } marker_t;
 
   // markers, error flags and valid beside the SRAM
-  marker_t         marker [STAGES+1];
   logic [STAGES:0] valid;
   logic [STAGES:1] marker_clk;
 
-  assign marker[0] = '{in_sop, in_eop, in_eop_byte, in_err};
   assign valid[0] = in_valid;
 
   always_ff @(posedge clk) begin
@@ -46,21 +44,31 @@ module iprs_delay_line (
       .test_enable (scan_en),
       .gated_clk   (marker_clk[k])
     );
+  end
 
-    marker_t value;
+  // The flip-flops have an inverted output only. The markers are carried in alternating polarity, so
+  // that each stage takes the output of the one before it without an inverter: marker[p] is the stage
+  // at edge 2p + 1 and marker_n[p], the complement, the stage at edge 2p.
+  marker_t marker [STAGES/2+1];
+  marker_t marker_n [1:STAGES/2];
 
-    always_ff @(posedge marker_clk[k]) begin
-      value <= marker[k-1];
+  assign marker[0] = '{in_sop, in_eop, in_eop_byte, in_err};
+
+  for (genvar p = 1; p <= STAGES / 2; p++) begin : g_pair
+    always_ff @(posedge marker_clk[2*p-1]) begin
+      marker_n[p] <= ~marker[p-1];
     end
 
-    assign marker[k] = value;
+    always_ff @(posedge marker_clk[2*p]) begin
+      marker[p] <= ~marker_n[p];
+    end
   end
 
   assign out_valid = valid[STAGES];
-  assign out_sop = marker[STAGES].sop;
-  assign out_eop = marker[STAGES].eop;
-  assign out_eop_byte = marker[STAGES].eop_byte;
-  assign out_err = marker[STAGES].err;
+  assign out_sop = marker[STAGES/2].sop;
+  assign out_eop = marker[STAGES/2].eop;
+  assign out_eop_byte = marker[STAGES/2].eop_byte;
+  assign out_err = marker[STAGES/2].err;
 
   // addresses
   // The counters are cleared only while no word is between write and read, so that the words
@@ -82,10 +90,12 @@ module iprs_delay_line (
   end
 
   // two banks, write to bank t mod 2 and read from the other
+  // The SRAM holds the complement of each word, so that neither the previous-word register nor the output
+  // register needs an inverter on its flip-flops' inverted outputs.
   logic [1:0]          bank_write;
   logic [1:0]          bank_enable;
   logic [1:0][5:0]     bank_address;
-  logic [1:0][1023:0]  bank_data;
+  logic [1:0][1023:0]  bank_data_n;
   logic                read_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -99,8 +109,8 @@ module iprs_delay_line (
         .ce    (bank_enable[b]),
         .we    (bank_write[b]),
         .addr  (bank_address[b]),
-        .wdata (in_data[256*lane +: 256]),
-        .rdata (bank_data[b][256*lane +: 256])
+        .wdata (~in_data[256*lane +: 256]),
+        .rdata (bank_data_n[b][256*lane +: 256])
       );
     end
   end
@@ -110,6 +120,6 @@ module iprs_delay_line (
     read_bank <= read_count[0];
   end
 
-  assign out_data = read_bank ? bank_data[1] : bank_data[0];
+  assign out_data = ~(read_bank ? bank_data_n[1] : bank_data_n[0]);
 
 endmodule

@@ -26,7 +26,7 @@ module iprs_parse_chain #(
   localparam int L4_SHIFTS     = (L3_BYTES - 20) / 4 + 1;
   localparam int INNER_SHIFTS  = INNER_BYTES / 4 + 1;
   localparam int L4_COPIES     = (L4_BYTES + 7) / 8;
-  localparam int INNER_COPIES  = (INNER_BYTES + 7) / 8;
+  localparam int INNER_COPIES  = (INNER_BYTES + 3) / 4;
   localparam int HEADER_BYTES  = INNER_BYTES > 60 ? INNER_BYTES : 60;
 
   typedef struct packed {
@@ -49,8 +49,6 @@ module iprs_parse_chain #(
     logic [127:0] source;
     logic [127:0] destination;
     logic [1:0]   extension_count;
-    logic [7:0]   first_offset;
-    logic [7:0]   second_offset;
   } outer_l3_t;
 
   typedef struct packed {
@@ -104,17 +102,33 @@ module iprs_parse_chain #(
   endfunction
 
   // valid, reset wave and stage clocks
-  logic [10:2] valid;
-  logic [10:2] reset_wave;
-  logic [10:3] stage_clk;
+  logic [8:2] valid;
+  logic [8:2] reset_wave;
+  logic [8:3] stage_clk;
 
   assign valid[2] = in_valid;
   assign reset_wave[2] = in_reset_n;
 
-  for (genvar k = 3; k <= 10; k++) begin : g_stage
-    always_ff @(posedge clk) begin
-      valid[k] <= valid[k-1] & reset_wave[k-1];
-      reset_wave[k] <= reset_wave[k-1];
+  // The flip-flops have an inverted output only. Registers that only pass a value on are stored in
+  // alternating polarity (registers named _n, at even edges, hold the complement), so that each takes
+  // the output of the one before it without an inverter.
+  for (genvar k = 3; k <= 8; k++) begin : g_stage
+    if (k % 2 == 1) begin : g_true
+      always_ff @(posedge clk) begin
+        valid[k] <= valid[k-1] & reset_wave[k-1];
+        reset_wave[k] <= reset_wave[k-1];
+      end
+    end else begin : g_inverted
+      logic valid_n;
+      logic reset_wave_n;
+
+      always_ff @(posedge clk) begin
+        valid_n <= ~(valid[k-1] & reset_wave[k-1]);
+        reset_wave_n <= ~reset_wave[k-1];
+      end
+
+      assign valid[k] = ~valid_n;
+      assign reset_wave[k] = ~reset_wave_n;
     end
 
     iprs_clock_gate u_gate (
@@ -125,8 +139,8 @@ module iprs_parse_chain #(
     );
   end
 
-  assign out_valid = valid[10];
-  assign out_reset_n = reset_wave[10];
+  assign out_valid = valid[8];
+  assign out_reset_n = reset_wave[8];
 
   // edge 3: ethernet, vlan tags and mpls
   logic [1:0]  eth_tag_count;
@@ -300,20 +314,21 @@ module iprs_parse_chain #(
   logic [7:0]  l4_offset_4;
   logic        outer_check_4;
   logic [3:0][15:0] outer_checksum_part_4;
+  logic [3:0]  first_length_4_n;
   outer_l2_t   outer_l2_4_n;
   outer_l3_t   outer_l3_4_n;
-  logic [7:0]  limit_4;
-  logic        ends_4;
+  logic [7:0]  limit_4_n;
+  logic        ends_4_n;
   logic        truncated_4;
   logic        unsupported_4;
-  logic        fragment_4;
-  logic        ipv4_enable_4;
-  logic        ipv6_enable_4;
-  logic        l4_enable_4;
-  logic        vxlan_enable_4;
-  logic        geneve_enable_4;
-  logic [15:0] vxlan_port_4;
-  logic [15:0] geneve_port_4;
+  logic        fragment_4_n;
+  logic        ipv4_enable_4_n;
+  logic        ipv6_enable_4_n;
+  logic        l4_enable_4_n;
+  logic        vxlan_enable_4_n;
+  logic        geneve_enable_4_n;
+  logic [15:0] vxlan_port_4_n;
+  logic [15:0] geneve_port_4_n;
 
   assign outer_is_ipv4 = outer_l2_3.l3_type == 2'd1;
   assign outer_is_ipv6 = outer_l2_3.l3_type == 2'd2;
@@ -385,33 +400,25 @@ module iprs_parse_chain #(
       outer_l3.destination = ipv6_destination;
       outer_l3.extension_count = ipv6_extension_count;
     end
-    if (outer_is_ipv6 & ipv6_extension_count != 2'd0) begin
-      outer_l3.first_offset = outer_l2_3.l3_offset + 8'd40;
-    end
-    if (outer_is_ipv6 & ipv6_extension_count == 2'd2) begin
-      outer_l3.second_offset = outer_l2_3.l3_offset + 8'd40 + {1'b0, ipv6_first_length, 3'b000};
-    end
   end
 
   // l4 offset, and the shift to it in words past the shortest ipv4 header
   assign l4_shift = outer_is_ipv6 ? 5'd5 + {ipv6_extension_length, 1'b0} : {1'b0, ipv4_length} - 5'd5;
   assign l4_offset = outer_l2_3.l3_offset + (outer_is_ipv6 ? 8'd40 + {1'b0, ipv6_extension_length, 3'b000} : {2'b00, ipv4_length, 2'b00});
 
-  // The flip-flops have an inverted output only. Fields are carried in alternating polarity (registers at
-  // even edges, named _n, hold the complement), so that each takes the output of the one before it without an
-  // inverter, and windows that feed shifters are stored inverted for the same reason.
   always_ff @(posedge stage_clk[4]) begin
     outer_l2_4_n <= ~outer_l2_3;
-    limit_4 <= limit_3;
-    ends_4 <= ends_3;
-    ipv4_enable_4 <= ipv4_enable_3;
-    ipv6_enable_4 <= ipv6_enable_3;
-    l4_enable_4 <= l4_enable_3;
-    vxlan_enable_4 <= vxlan_enable_3;
-    geneve_enable_4 <= geneve_enable_3;
-    vxlan_port_4 <= vxlan_port_3;
-    geneve_port_4 <= geneve_port_3;
+    limit_4_n <= ~limit_3;
+    ends_4_n <= ~ends_3;
+    ipv4_enable_4_n <= ~ipv4_enable_3;
+    ipv6_enable_4_n <= ~ipv6_enable_3;
+    l4_enable_4_n <= ~l4_enable_3;
+    vxlan_enable_4_n <= ~vxlan_enable_3;
+    geneve_enable_4_n <= ~geneve_enable_3;
+    vxlan_port_4_n <= ~vxlan_port_3;
+    geneve_port_4_n <= ~geneve_port_3;
     outer_l3_4_n <= ~outer_l3;
+    first_length_4_n <= ~ipv6_first_length;
     l3_tail_4_n <= ~l3_window_3[8*L3_BYTES-1:160];
     l4_shift_4 <= {L4_COPIES{l4_shift}};
     l4_tcp_4 <= outer_is_ipv4 & ipv4_next_tcp | outer_is_ipv6 & ipv6_next_tcp;
@@ -422,7 +429,7 @@ module iprs_parse_chain #(
     outer_checksum_part_4 <= ipv4_checksum_part;
     truncated_4 <= truncated_3 | outer_is_ipv4 & ipv4_truncated | outer_is_ipv6 & ipv6_truncated;
     unsupported_4 <= unsupported_3 | outer_is_ipv4 & ipv4_unsupported | outer_is_ipv6 & ipv6_unsupported;
-    fragment_4 <= outer_is_ipv4 & ipv4_fragment | outer_is_ipv6 & ipv6_fragment;
+    fragment_4_n <= ~(outer_is_ipv4 & ipv4_fragment | outer_is_ipv6 & ipv6_fragment);
   end
 
   // edge 5: outer tcp or udp, the tunnel header, window moved to the inner header
@@ -453,12 +460,12 @@ module iprs_parse_chain #(
   logic [8*INNER_BYTES-1:0] tunnel_window;
   outer_l4_t   outer_l4;
   logic [1:0][15:0] outer_sum;
-  logic [8*INNER_BYTES-1:0] tunnel_window_5_n;
   logic [8*INNER_BYTES-1:0] tunnel_window_5;
   logic [INNER_COPIES-1:0] inner_eth_5;
   logic        inner_ipv4_5;
   logic        inner_ipv6_5;
   logic [7:0]  inner_offset_5;
+  logic [3:0]  first_length_5;
   outer_l2_t   outer_l2_5;
   outer_l3_t   outer_l3_5;
   outer_l4_t   outer_l4_5;
@@ -471,6 +478,25 @@ module iprs_parse_chain #(
   logic        ipv4_enable_5;
   logic        ipv6_enable_5;
   logic        l4_enable_5;
+  logic [7:0]  limit_4;
+  logic        ends_4;
+  logic        ipv4_enable_4;
+  logic        ipv6_enable_4;
+  logic        l4_enable_4;
+  logic        vxlan_enable_4;
+  logic        geneve_enable_4;
+  logic [15:0] vxlan_port_4;
+  logic [15:0] geneve_port_4;
+
+  assign limit_4 = ~limit_4_n;
+  assign ends_4 = ~ends_4_n;
+  assign ipv4_enable_4 = ~ipv4_enable_4_n;
+  assign ipv6_enable_4 = ~ipv6_enable_4_n;
+  assign l4_enable_4 = ~l4_enable_4_n;
+  assign vxlan_enable_4 = ~vxlan_enable_4_n;
+  assign geneve_enable_4 = ~geneve_enable_4_n;
+  assign vxlan_port_4 = ~vxlan_port_4_n;
+  assign geneve_port_4 = ~geneve_port_4_n;
 
   // window moved to l4
   iprs_realign #(
@@ -585,19 +611,21 @@ module iprs_parse_chain #(
     ipv6_enable_5 <= ipv6_enable_4;
     l4_enable_5 <= l4_enable_4;
     outer_l4_5 <= outer_l4;
-    tunnel_window_5_n <= ~tunnel_window;
+    tunnel_window_5 <= tunnel_window;
+    first_length_5 <= ~first_length_4_n;
     inner_eth_5 <= {INNER_COPIES{tunnel_present & tunnel_next_eth}};
     inner_ipv4_5 <= tunnel_present & tunnel_next_ipv4;
     inner_ipv6_5 <= tunnel_present & tunnel_next_ipv6;
     inner_offset_5 <= tunnel_offset + {tunnel_length[5:0], 2'b00};
     truncated_5 <= truncated_4 | l4_present & l4_truncated | tunnel_present & tunnel_truncated;
     unsupported_5 <= unsupported_4 | tunnel_present & tunnel_unsupported;
-    fragment_5 <= fragment_4;
+    fragment_5 <= ~fragment_4_n;
     outer_checksum_5 <= outer_check_4 & ~(outer_sum[0] == ~outer_sum[1] | &outer_sum[0] & &outer_sum[1]);
   end
 
-  // edge 6: inner ethernet, window moved to the inner l3 header
+  // edge 6: inner ethernet, inner ipv4 and ipv6
   logic [8*INNER_BYTES-1:0] inner_window;
+  logic [8*HEADER_BYTES-1:0] inner_header;
   logic [7:0]  inner_eth_room;
   logic        inner_eth_truncated;
   logic        inner_eth_next_ipv4;
@@ -605,26 +633,49 @@ module iprs_parse_chain #(
   logic        inner_eth_unsupported;
   logic [47:0] inner_eth_destination;
   inner_l2_t   inner_l2;
-  logic        inner_l3_ipv4;
-  logic        inner_l3_ipv6;
-  logic [8*INNER_BYTES-1:0] inner_window_6_n;
-  logic [8*INNER_BYTES-1:0] inner_window_6;
-  logic [9:0]  inner_mask_6;
-  logic [1:0]  inner_l3_type_6;
-  logic [7:0]  inner_l3_offset_6;
+  logic        inner_is_ipv4;
+  logic        inner_is_ipv6;
+  logic [7:0]  inner_l3_offset;
+  logic [7:0]  inner_l3_room;
+  logic [3:0]  inner_ipv4_length;
+  logic        inner_ipv4_truncated;
+  logic        inner_ipv4_fragment;
+  logic        inner_ipv4_next_tcp;
+  logic        inner_ipv4_next_udp;
+  logic        inner_ipv4_unsupported;
+  logic [7:0]  inner_ipv4_protocol;
+  logic [31:0] inner_ipv4_source;
+  logic [31:0] inner_ipv4_destination;
+  logic [3:0][15:0] inner_ipv4_checksum_part;
+  logic        inner_ipv6_truncated;
+  logic        inner_ipv6_next_tcp;
+  logic        inner_ipv6_next_udp;
+  logic        inner_ipv6_unsupported;
+  logic [7:0]  inner_ipv6_protocol;
+  logic [127:0] inner_ipv6_source;
+  logic [127:0] inner_ipv6_destination;
+  logic [3:0]  inner_l4_shift;
+  logic [111:0] inner_l4_bytes;
+  inner_l3_t   inner_l3;
+  logic        inner_check_6;
+  logic [3:0][15:0] inner_checksum_part_6;
+  logic        inner_tcp_6;
+  logic        inner_udp_6;
+  logic [7:0]  inner_l4_offset_6;
+  logic [39:0] inner_l4_bytes_6_n;
+  logic [3:0]  first_length_6_n;
   outer_l2_t   outer_l2_6_n;
   outer_l3_t   outer_l3_6_n;
   outer_l4_t   outer_l4_6_n;
   inner_l2_t   inner_l2_6_n;
-  logic [7:0]  limit_6;
-  logic        ends_6;
+  inner_l3_t   inner_l3_6_n;
+  logic [7:0]  limit_6_n;
+  logic        ends_6_n;
   logic        truncated_6;
   logic        unsupported_6;
   logic        fragment_6;
-  logic        outer_checksum_6;
-  logic        l4_enable_6;
+  logic        outer_checksum_6_n;
 
-  assign tunnel_window_5 = ~tunnel_window_5_n;
   assign inner_eth_room = limit_5 - inner_offset_5;
 
   iprs_dec_eth u_inner_eth (
@@ -649,6 +700,11 @@ module iprs_parse_chain #(
     .tci1        ()
   );
 
+  assign inner_l2.present = inner_eth_5[0];
+  assign inner_l2.offset = inner_eth_5[0] ? inner_offset_5 : 8'd0;
+  assign inner_l2.destination = inner_eth_5[0] ? inner_eth_destination : 48'h0;
+
+  // window moved past the inner ethernet header
   iprs_realign #(
     .IN_BYTES    (INNER_BYTES),
     .OUT_BYTES   (INNER_BYTES),
@@ -663,91 +719,24 @@ module iprs_parse_chain #(
     .out_window (inner_window)
   );
 
-  assign inner_l3_ipv4 = inner_eth_5[0] ? inner_eth_next_ipv4 : inner_ipv4_5;
-  assign inner_l3_ipv6 = inner_eth_5[0] ? inner_eth_next_ipv6 : inner_ipv6_5;
-  assign inner_l2.present = inner_eth_5[0];
-  assign inner_l2.offset = inner_eth_5[0] ? inner_offset_5 : 8'd0;
-  assign inner_l2.destination = inner_eth_5[0] ? inner_eth_destination : 48'h0;
-
-  always_ff @(posedge stage_clk[6]) begin
-    outer_l2_6_n <= ~outer_l2_5;
-    outer_l3_6_n <= ~outer_l3_5;
-    outer_l4_6_n <= ~outer_l4_5;
-    limit_6 <= limit_5;
-    ends_6 <= ends_5;
-    l4_enable_6 <= l4_enable_5;
-    inner_l2_6_n <= ~inner_l2;
-    inner_window_6_n <= ~inner_window;
-    inner_mask_6 <= checksum_mask(inner_eth_5[0] ? tunnel_window_5[115:112] : tunnel_window_5[3:0]);
-    inner_l3_type_6 <= {inner_l3_ipv6, inner_l3_ipv4};
-    inner_l3_offset_6 <= inner_eth_5[0] ? inner_offset_5 + 8'd14 : inner_offset_5;
-    truncated_6 <= truncated_5 | inner_eth_5[0] & inner_eth_truncated;
-    unsupported_6 <= unsupported_5 | inner_eth_5[0] & inner_eth_unsupported;
-    fragment_6 <= fragment_5;
-    outer_checksum_6 <= outer_checksum_5;
-  end
-
-  // edge 7: inner ipv4 and ipv6
-  logic [8*HEADER_BYTES-1:0] inner_header;
-  logic        inner_is_ipv4;
-  logic        inner_is_ipv6;
-  logic [7:0]  inner_l3_room;
-  logic [3:0]  inner_ipv4_length;
-  logic        inner_ipv4_truncated;
-  logic        inner_ipv4_fragment;
-  logic        inner_ipv4_next_tcp;
-  logic        inner_ipv4_next_udp;
-  logic        inner_ipv4_unsupported;
-  logic [7:0]  inner_ipv4_protocol;
-  logic [31:0] inner_ipv4_source;
-  logic [31:0] inner_ipv4_destination;
-  logic [3:0][15:0] inner_ipv4_checksum_part;
-  logic        inner_ipv6_truncated;
-  logic        inner_ipv6_next_tcp;
-  logic        inner_ipv6_next_udp;
-  logic        inner_ipv6_unsupported;
-  logic [7:0]  inner_ipv6_protocol;
-  logic [127:0] inner_ipv6_source;
-  logic [127:0] inner_ipv6_destination;
-  logic [3:0]  inner_l4_shift;
-  logic [111:0] inner_l4_bytes;
-  inner_l3_t   inner_l3;
-  logic        inner_check_7;
-  logic [3:0][15:0] inner_checksum_part_7;
-  logic        inner_tcp_7;
-  logic        inner_udp_7;
-  logic [7:0]  inner_l4_offset_7;
-  logic [39:0] inner_l4_bytes_7;
-  outer_l2_t   outer_l2_7;
-  outer_l3_t   outer_l3_7;
-  outer_l4_t   outer_l4_7;
-  inner_l2_t   inner_l2_7;
-  inner_l3_t   inner_l3_7;
-  logic [7:0]  limit_7;
-  logic        ends_7;
-  logic        truncated_7;
-  logic        unsupported_7;
-  logic        fragment_7;
-  logic        outer_checksum_7;
-
   always_comb begin
     inner_header = '0;
-    inner_header[8*INNER_BYTES-1:0] = inner_window_6;
+    inner_header[8*INNER_BYTES-1:0] = inner_window;
   end
 
-  assign inner_window_6 = ~inner_window_6_n;
-  assign inner_is_ipv4 = inner_l3_type_6 == 2'd1;
-  assign inner_is_ipv6 = inner_l3_type_6 == 2'd2;
-  assign inner_l3_room = limit_6 - inner_l3_offset_6;
+  assign inner_is_ipv4 = inner_eth_5[0] ? inner_eth_next_ipv4 : inner_ipv4_5;
+  assign inner_is_ipv6 = inner_eth_5[0] ? inner_eth_next_ipv6 : inner_ipv6_5;
+  assign inner_l3_offset = inner_eth_5[0] ? inner_offset_5 + 8'd14 : inner_offset_5;
+  assign inner_l3_room = inner_eth_5[0] ? inner_eth_room - 8'd14 : inner_eth_room;
 
   iprs_dec_ipv4 #(
     .OUTER (1'b0)
   ) u_inner_ipv4 (
     .header        (inner_header[479:0]),
     .room          (inner_l3_room),
-    .l4_enable     (l4_enable_6),
+    .l4_enable     (l4_enable_5),
     .gre_enable    (1'b0),
-    .checksum_mask (inner_mask_6),
+    .checksum_mask (checksum_mask(inner_window[3:0])),
     .length        (inner_ipv4_length),
     .truncated     (inner_ipv4_truncated),
     .fragment      (inner_ipv4_fragment),
@@ -770,7 +759,7 @@ module iprs_parse_chain #(
     .window           (inner_header[319:0]),
     .room             (inner_l3_room),
     .extension_enable (1'b0),
-    .l4_enable        (l4_enable_6),
+    .l4_enable        (l4_enable_5),
     .gre_enable       (1'b0),
     .truncated        (inner_ipv6_truncated),
     .fragment         (),
@@ -800,16 +789,16 @@ module iprs_parse_chain #(
     .SELECT_BITS (4),
     .COPIES      (1)
   ) u_inner_l4_pick (
-    .in_window  (inner_window_6),
+    .in_window  (inner_window),
     .shift      (inner_l4_shift),
     .out_window (inner_l4_bytes)
   );
 
   always_comb begin
     inner_l3 = '0;
-    inner_l3.l3_type = inner_l3_type_6;
+    inner_l3.l3_type = {inner_is_ipv6, inner_is_ipv4};
     if (inner_is_ipv4 | inner_is_ipv6) begin
-      inner_l3.l3_offset = inner_l3_offset_6;
+      inner_l3.l3_offset = inner_l3_offset;
     end
     if (inner_is_ipv4) begin
       inner_l3.source = {96'h0, inner_ipv4_source};
@@ -823,27 +812,31 @@ module iprs_parse_chain #(
     end
   end
 
-  always_ff @(posedge stage_clk[7]) begin
-    outer_l2_7 <= ~outer_l2_6_n;
-    outer_l3_7 <= ~outer_l3_6_n;
-    outer_l4_7 <= ~outer_l4_6_n;
-    inner_l2_7 <= ~inner_l2_6_n;
-    limit_7 <= limit_6;
-    ends_7 <= ends_6;
-    inner_l3_7 <= inner_l3;
-    inner_check_7 <= inner_is_ipv4 & ~inner_ipv4_truncated;
-    inner_checksum_part_7 <= inner_ipv4_checksum_part;
-    inner_tcp_7 <= inner_is_ipv4 & inner_ipv4_next_tcp | inner_is_ipv6 & inner_ipv6_next_tcp;
-    inner_udp_7 <= inner_is_ipv4 & inner_ipv4_next_udp | inner_is_ipv6 & inner_ipv6_next_udp;
-    inner_l4_offset_7 <= inner_l3_offset_6 + (inner_is_ipv6 ? 8'd40 : {2'b00, inner_ipv4_length, 2'b00});
-    inner_l4_bytes_7 <= {inner_l4_bytes[103:96], inner_l4_bytes[31:0]};
-    truncated_7 <= truncated_6 | inner_is_ipv4 & inner_ipv4_truncated | inner_is_ipv6 & inner_ipv6_truncated;
-    unsupported_7 <= unsupported_6 | inner_is_ipv4 & inner_ipv4_unsupported | inner_is_ipv6 & inner_ipv6_unsupported;
-    fragment_7 <= fragment_6 | inner_is_ipv4 & inner_ipv4_fragment;
-    outer_checksum_7 <= outer_checksum_6;
+  always_ff @(posedge stage_clk[6]) begin
+    outer_l2_6_n <= ~outer_l2_5;
+    outer_l3_6_n <= ~outer_l3_5;
+    outer_l4_6_n <= ~outer_l4_5;
+    first_length_6_n <= ~first_length_5;
+    limit_6_n <= ~limit_5;
+    ends_6_n <= ~ends_5;
+    inner_l2_6_n <= ~inner_l2;
+    inner_l3_6_n <= ~inner_l3;
+    inner_check_6 <= inner_is_ipv4 & ~inner_ipv4_truncated;
+    inner_checksum_part_6 <= inner_ipv4_checksum_part;
+    inner_tcp_6 <= inner_is_ipv4 & inner_ipv4_next_tcp | inner_is_ipv6 & inner_ipv6_next_tcp;
+    inner_udp_6 <= inner_is_ipv4 & inner_ipv4_next_udp | inner_is_ipv6 & inner_ipv6_next_udp;
+    inner_l4_offset_6 <= inner_l3_offset + (inner_is_ipv6 ? 8'd40 : {2'b00, inner_ipv4_length, 2'b00});
+    inner_l4_bytes_6_n <= ~{inner_l4_bytes[103:96], inner_l4_bytes[31:0]};
+    truncated_6 <= truncated_5 | inner_eth_5[0] & inner_eth_truncated | inner_is_ipv4 & inner_ipv4_truncated | inner_is_ipv6 & inner_ipv6_truncated;
+    unsupported_6 <= unsupported_5 | inner_eth_5[0] & inner_eth_unsupported | inner_is_ipv4 & inner_ipv4_unsupported | inner_is_ipv6 & inner_ipv6_unsupported;
+    fragment_6 <= fragment_5 | inner_is_ipv4 & inner_ipv4_fragment;
+    outer_checksum_6_n <= ~outer_checksum_5;
   end
 
-  // edge 8: inner tcp or udp, parse flags
+  // edge 7: inner tcp or udp, parse flags
+  logic [7:0]  limit_6;
+  logic        ends_6;
+  logic [39:0] inner_l4_bytes_6;
   logic [7:0]  inner_l4_room;
   logic        inner_l4_present;
   logic        inner_l4_truncated;
@@ -853,32 +846,36 @@ module iprs_parse_chain #(
   inner_l4_t   inner_l4;
   logic [1:0][15:0] inner_sum;
   flags_t      flags;
-  outer_l2_t   outer_l2_8_n;
-  outer_l3_t   outer_l3_8_n;
-  outer_l4_t   outer_l4_8_n;
-  inner_l2_t   inner_l2_8_n;
-  inner_l3_t   inner_l3_8_n;
-  inner_l4_t   inner_l4_8_n;
-  flags_t      flags_8_n;
+  logic [3:0]  first_length_7;
+  outer_l2_t   outer_l2_7;
+  outer_l3_t   outer_l3_7;
+  outer_l4_t   outer_l4_7;
+  inner_l2_t   inner_l2_7;
+  inner_l3_t   inner_l3_7;
+  inner_l4_t   inner_l4_7;
+  flags_t      flags_7;
 
-  assign inner_l4_present = inner_tcp_7 | inner_udp_7;
+  assign limit_6 = ~limit_6_n;
+  assign ends_6 = ~ends_6_n;
+  assign inner_l4_bytes_6 = ~inner_l4_bytes_6_n;
+  assign inner_l4_present = inner_tcp_6 | inner_udp_6;
 
   iprs_checksum_tree #(
     .WORDS (4),
     .PARTS (2)
   ) u_inner_checksum (
-    .word (inner_checksum_part_7),
+    .word (inner_checksum_part_6),
     .part (inner_sum)
   );
 
-  assign inner_l4_room = limit_7 - inner_l4_offset_7;
+  assign inner_l4_room = limit_6 - inner_l4_offset_6;
 
   iprs_dec_l4 #(
     .OUTER (1'b0)
   ) u_inner_l4 (
-    .header           ({8'h0, inner_l4_bytes_7[39:32], 64'h0, inner_l4_bytes_7[31:0]}),
+    .header           ({8'h0, inner_l4_bytes_6[39:32], 64'h0, inner_l4_bytes_6[31:0]}),
     .room             (inner_l4_room),
-    .tcp              (inner_tcp_7),
+    .tcp              (inner_tcp_6),
     .vxlan_port       (16'h0),
     .geneve_port      (16'h0),
     .vxlan_enable     (1'b0),
@@ -894,20 +891,47 @@ module iprs_parse_chain #(
   always_comb begin
     inner_l4 = '0;
     if (inner_l4_present) begin
-      inner_l4.l4_type = {inner_udp_7, inner_tcp_7};
-      inner_l4.l4_offset = inner_l4_offset_7;
+      inner_l4.l4_type = {inner_udp_6, inner_tcp_6};
+      inner_l4.l4_offset = inner_l4_offset_6;
       inner_l4.source_port = inner_l4_source_port;
       inner_l4.destination_port = inner_l4_destination_port;
     end
   end
 
-  assign parse_truncated = truncated_7 | inner_l4_present & inner_l4_truncated;
-  assign flags.truncated_end = parse_truncated & ends_7;
-  assign flags.truncated_depth = parse_truncated & ~ends_7;
-  assign flags.unsupported = unsupported_7;
-  assign flags.outer_checksum = outer_checksum_7;
-  assign flags.inner_checksum = inner_check_7 & ~(inner_sum[0] == ~inner_sum[1] | &inner_sum[0] & &inner_sum[1]);
-  assign flags.fragment = fragment_7;
+  assign parse_truncated = truncated_6 | inner_l4_present & inner_l4_truncated;
+  assign flags.truncated_end = parse_truncated & ends_6;
+  assign flags.truncated_depth = parse_truncated & ~ends_6;
+  assign flags.unsupported = unsupported_6;
+  assign flags.outer_checksum = ~outer_checksum_6_n;
+  assign flags.inner_checksum = inner_check_6 & ~(inner_sum[0] == ~inner_sum[1] | &inner_sum[0] & &inner_sum[1]);
+  assign flags.fragment = fragment_6;
+
+  always_ff @(posedge stage_clk[7]) begin
+    outer_l2_7 <= ~outer_l2_6_n;
+    outer_l3_7 <= ~outer_l3_6_n;
+    outer_l4_7 <= ~outer_l4_6_n;
+    first_length_7 <= ~first_length_6_n;
+    inner_l2_7 <= ~inner_l2_6_n;
+    inner_l3_7 <= ~inner_l3_6_n;
+    inner_l4_7 <= inner_l4;
+    flags_7 <= flags;
+  end
+
+  // edge 8: extension header offsets, output registers
+  logic [7:0]  first_offset;
+  logic [7:0]  second_offset;
+  logic [7:0]  first_offset_8_n;
+  logic [7:0]  second_offset_8_n;
+  outer_l2_t   outer_l2_8_n;
+  outer_l3_t   outer_l3_8_n;
+  outer_l4_t   outer_l4_8_n;
+  inner_l2_t   inner_l2_8_n;
+  inner_l3_t   inner_l3_8_n;
+  inner_l4_t   inner_l4_8_n;
+  flags_t      flags_8_n;
+
+  assign first_offset = outer_l3_7.extension_count != 2'd0 ? outer_l2_7.l3_offset + 8'd40 : 8'd0;
+  assign second_offset = outer_l3_7.extension_count == 2'd2 ? outer_l2_7.l3_offset + 8'd40 + {1'b0, first_length_7, 3'b000} : 8'd0;
 
   always_ff @(posedge stage_clk[8]) begin
     outer_l2_8_n <= ~outer_l2_7;
@@ -915,109 +939,75 @@ module iprs_parse_chain #(
     outer_l4_8_n <= ~outer_l4_7;
     inner_l2_8_n <= ~inner_l2_7;
     inner_l3_8_n <= ~inner_l3_7;
-    inner_l4_8_n <= ~inner_l4;
-    flags_8_n <= ~flags;
+    inner_l4_8_n <= ~inner_l4_7;
+    flags_8_n <= ~flags_7;
+    first_offset_8_n <= ~first_offset;
+    second_offset_8_n <= ~second_offset;
   end
 
-  // edges 9 and 10: carried to the output
-  outer_l2_t   outer_l2_9;
-  outer_l3_t   outer_l3_9;
-  outer_l4_t   outer_l4_9;
-  inner_l2_t   inner_l2_9;
-  inner_l3_t   inner_l3_9;
-  inner_l4_t   inner_l4_9;
-  flags_t      flags_9;
-  outer_l2_t   outer_l2_10_n;
-  outer_l3_t   outer_l3_10_n;
-  outer_l4_t   outer_l4_10_n;
-  inner_l2_t   inner_l2_10_n;
-  inner_l3_t   inner_l3_10_n;
-  inner_l4_t   inner_l4_10_n;
-  flags_t      flags_10_n;
+  outer_l2_t   outer_l2_8;
+  outer_l3_t   outer_l3_8;
+  outer_l4_t   outer_l4_8;
+  inner_l2_t   inner_l2_8;
+  inner_l3_t   inner_l3_8;
+  inner_l4_t   inner_l4_8;
+  flags_t      flags_8;
 
-  always_ff @(posedge stage_clk[9]) begin
-    outer_l2_9 <= ~outer_l2_8_n;
-    outer_l3_9 <= ~outer_l3_8_n;
-    outer_l4_9 <= ~outer_l4_8_n;
-    inner_l2_9 <= ~inner_l2_8_n;
-    inner_l3_9 <= ~inner_l3_8_n;
-    inner_l4_9 <= ~inner_l4_8_n;
-    flags_9 <= ~flags_8_n;
-  end
-
-  always_ff @(posedge stage_clk[10]) begin
-    outer_l2_10_n <= ~outer_l2_9;
-    outer_l3_10_n <= ~outer_l3_9;
-    outer_l4_10_n <= ~outer_l4_9;
-    inner_l2_10_n <= ~inner_l2_9;
-    inner_l3_10_n <= ~inner_l3_9;
-    inner_l4_10_n <= ~inner_l4_9;
-    flags_10_n <= ~flags_9;
-  end
-
-  outer_l2_t   outer_l2_10;
-  outer_l3_t   outer_l3_10;
-  outer_l4_t   outer_l4_10;
-  inner_l2_t   inner_l2_10;
-  inner_l3_t   inner_l3_10;
-  inner_l4_t   inner_l4_10;
-  flags_t      flags_10;
-
-  assign outer_l2_10 = ~outer_l2_10_n;
-  assign outer_l3_10 = ~outer_l3_10_n;
-  assign outer_l4_10 = ~outer_l4_10_n;
-  assign inner_l2_10 = ~inner_l2_10_n;
-  assign inner_l3_10 = ~inner_l3_10_n;
-  assign inner_l4_10 = ~inner_l4_10_n;
-  assign flags_10 = ~flags_10_n;
+  assign outer_l2_8 = ~outer_l2_8_n;
+  assign outer_l3_8 = ~outer_l3_8_n;
+  assign outer_l4_8 = ~outer_l4_8_n;
+  assign inner_l2_8 = ~inner_l2_8_n;
+  assign inner_l3_8 = ~inner_l3_8_n;
+  assign inner_l4_8 = ~inner_l4_8_n;
+  assign flags_8 = ~flags_8_n;
 
   // header vector
   always_comb begin
     out_fields = '0;
-    out_fields[7] = flags_10.truncated_end;
-    out_fields[8] = flags_10.truncated_depth;
-    out_fields[9] = flags_10.unsupported;
-    out_fields[10] = flags_10.outer_checksum;
-    out_fields[11] = flags_10.inner_checksum;
-    out_fields[12] = flags_10.fragment;
-    out_fields[17:16] = outer_l2_10.tag_count;
-    out_fields[20:18] = outer_l2_10.label_count;
-    out_fields[22:21] = outer_l2_10.l3_type;
-    out_fields[24:23] = outer_l3_10.extension_count;
-    out_fields[26:25] = outer_l4_10.l4_type;
-    out_fields[28:27] = outer_l4_10.tunnel_type;
-    out_fields[29] = inner_l2_10.present;
-    out_fields[31:30] = inner_l3_10.l3_type;
-    out_fields[33:32] = inner_l4_10.l4_type;
-    out_fields[47:40] = outer_l2_10.l3_offset;
-    out_fields[55:48] = outer_l3_10.first_offset;
-    out_fields[63:56] = outer_l3_10.second_offset;
-    out_fields[71:64] = outer_l4_10.l4_offset;
-    out_fields[79:72] = outer_l4_10.tunnel_offset;
-    out_fields[87:80] = inner_l2_10.offset;
-    out_fields[95:88] = inner_l3_10.l3_offset;
-    out_fields[103:96] = inner_l4_10.l4_offset;
-    out_fields[151:104] = outer_l2_10.destination;
-    out_fields[199:152] = outer_l2_10.source;
-    out_fields[215:200] = outer_l2_10.ethertype;
-    out_fields[231:216] = outer_l2_10.tci0;
-    out_fields[247:232] = outer_l2_10.tci1;
-    out_fields[327:248] = outer_l2_10.labels;
-    out_fields[455:328] = outer_l3_10.source;
-    out_fields[583:456] = outer_l3_10.destination;
-    out_fields[591:584] = outer_l3_10.protocol;
-    out_fields[599:592] = outer_l3_10.tos;
-    out_fields[607:600] = outer_l3_10.ttl;
-    out_fields[623:608] = outer_l4_10.source_port;
-    out_fields[639:624] = outer_l4_10.destination_port;
-    out_fields[647:640] = outer_l4_10.tcp_flags;
-    out_fields[679:648] = outer_l4_10.tunnel_identifier;
-    out_fields[727:680] = inner_l2_10.destination;
-    out_fields[855:728] = inner_l3_10.source;
-    out_fields[983:856] = inner_l3_10.destination;
-    out_fields[991:984] = inner_l3_10.protocol;
-    out_fields[1007:992] = inner_l4_10.source_port;
-    out_fields[1023:1008] = inner_l4_10.destination_port;
+    out_fields[7] = flags_8.truncated_end;
+    out_fields[8] = flags_8.truncated_depth;
+    out_fields[9] = flags_8.unsupported;
+    out_fields[10] = flags_8.outer_checksum;
+    out_fields[11] = flags_8.inner_checksum;
+    out_fields[12] = flags_8.fragment;
+    out_fields[17:16] = outer_l2_8.tag_count;
+    out_fields[20:18] = outer_l2_8.label_count;
+    out_fields[22:21] = outer_l2_8.l3_type;
+    out_fields[24:23] = outer_l3_8.extension_count;
+    out_fields[26:25] = outer_l4_8.l4_type;
+    out_fields[28:27] = outer_l4_8.tunnel_type;
+    out_fields[29] = inner_l2_8.present;
+    out_fields[31:30] = inner_l3_8.l3_type;
+    out_fields[33:32] = inner_l4_8.l4_type;
+    out_fields[47:40] = outer_l2_8.l3_offset;
+    out_fields[55:48] = ~first_offset_8_n;
+    out_fields[63:56] = ~second_offset_8_n;
+    out_fields[71:64] = outer_l4_8.l4_offset;
+    out_fields[79:72] = outer_l4_8.tunnel_offset;
+    out_fields[87:80] = inner_l2_8.offset;
+    out_fields[95:88] = inner_l3_8.l3_offset;
+    out_fields[103:96] = inner_l4_8.l4_offset;
+    out_fields[151:104] = outer_l2_8.destination;
+    out_fields[199:152] = outer_l2_8.source;
+    out_fields[215:200] = outer_l2_8.ethertype;
+    out_fields[231:216] = outer_l2_8.tci0;
+    out_fields[247:232] = outer_l2_8.tci1;
+    out_fields[327:248] = outer_l2_8.labels;
+    out_fields[455:328] = outer_l3_8.source;
+    out_fields[583:456] = outer_l3_8.destination;
+    out_fields[591:584] = outer_l3_8.protocol;
+    out_fields[599:592] = outer_l3_8.tos;
+    out_fields[607:600] = outer_l3_8.ttl;
+    out_fields[623:608] = outer_l4_8.source_port;
+    out_fields[639:624] = outer_l4_8.destination_port;
+    out_fields[647:640] = outer_l4_8.tcp_flags;
+    out_fields[679:648] = outer_l4_8.tunnel_identifier;
+    out_fields[727:680] = inner_l2_8.destination;
+    out_fields[855:728] = inner_l3_8.source;
+    out_fields[983:856] = inner_l3_8.destination;
+    out_fields[991:984] = inner_l3_8.protocol;
+    out_fields[1007:992] = inner_l4_8.source_port;
+    out_fields[1023:1008] = inner_l4_8.destination_port;
   end
 
 endmodule

@@ -16,9 +16,7 @@ module iprs_vector (
   output logic [1023:0] out_vector
 );
 
-  // side band, edges 3 to 10, the reply joining at edge 3
-  localparam int STAGES = 8;
-
+  // side band, edges 3 to 8, the reply joining at edge 3
   typedef struct packed {
     logic [4:0]  src_port;
     logic        reply;
@@ -28,45 +26,59 @@ module iprs_vector (
     logic [15:0] read_data;
   } side_t;
 
-  side_t             side [1:STAGES];
-  logic [STAGES-1:0] stage_valid;
-  logic [STAGES:1]   stage_clk;
-  logic [4:0]        src_port;
+  logic [7:2] stage_valid;
+  logic [8:3] stage_clk;
+  logic [4:0] src_port;
 
-  assign stage_valid[0] = in_valid;
+  assign stage_valid[2] = in_valid;
 
   always_ff @(posedge clk) begin
-    stage_valid[STAGES-1:1] <= stage_valid[STAGES-2:0];
+    stage_valid[7:3] <= stage_valid[6:2];
   end
 
-  iprs_clock_gate u_source_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk[1])
-  );
-
-  always_ff @(posedge stage_clk[1]) begin
-    src_port <= in_src_port;
-  end
-
-  assign side[1] = '{src_port, in_reply, in_rejected, in_opcode, in_address, in_read_data};
-
-  for (genvar k = 2; k <= STAGES; k++) begin : g_stage
-    side_t value;
-
+  for (genvar k = 3; k <= 8; k++) begin : g_stage
     iprs_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_valid[k-1]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[k])
     );
+  end
 
-    always_ff @(posedge stage_clk[k]) begin
-      value <= side[k-1];
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    src_port <= in_src_port;
+  end
 
-    assign side[k] = value;
+  // The flip-flops have an inverted output only. The side band is carried in alternating polarity
+  // (registers at even edges, named _n, hold the complement), so that each stage takes the output of the
+  // one before it without an inverter.
+  side_t side_3;
+  side_t side_4_n;
+  side_t side_5;
+  side_t side_6_n;
+  side_t side_7;
+  side_t side_8_n;
+
+  assign side_3 = '{src_port, in_reply, in_rejected, in_opcode, in_address, in_read_data};
+
+  always_ff @(posedge stage_clk[4]) begin
+    side_4_n <= ~side_3;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    side_5 <= ~side_4_n;
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    side_6_n <= ~side_5;
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    side_7 <= ~side_6_n;
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
+    side_8_n <= ~side_7;
   end
 
   // assembly, a reply takes the place of the destination MAC
@@ -74,7 +86,7 @@ module iprs_vector (
   logic [1023:0] reply_vector;
   logic [1023:0] vector;
 
-  assign last = side[STAGES];
+  assign last = ~side_8_n;
 
   always_comb begin
     reply_vector = '0;
@@ -88,7 +100,7 @@ module iprs_vector (
 
   assign vector = last.reply ? reply_vector : {chain_fields[1023:7], 2'b00, last.src_port};
 
-  // vector register, edge 11
+  // vector register, edge 9
   logic vector_clk;
 
   always_ff @(posedge clk) begin

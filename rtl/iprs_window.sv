@@ -139,11 +139,23 @@ module iprs_window #(
     .gated_clk   (window_clk)
   );
 
+  // The flip-flops have an inverted output only. The window register holds the complement (_n), so that
+  // its output feeds the parse chain directly.
+  logic [8*PARSE_DEPTH-1:0] window_n;
+  logic [7:0]               limit_n;
+  logic                     ends_n;
+  logic [4:0]               src_port_n;
+
   always_ff @(posedge window_clk) begin
-    out_window <= window;
-    out_limit <= limit;
-    out_ends <= ends;
-    out_src_port <= in_src_port;
+    window_n <= ~window;
+    limit_n <= ~limit;
+    ends_n <= ~ends;
+    src_port_n <= ~in_src_port;
   end
+
+  assign out_window = ~window_n;
+  assign out_limit = ~limit_n;
+  assign out_ends = ~ends_n;
+  assign out_src_port = ~src_port_n;
 
 endmodule
