@@ -316,13 +316,12 @@ package iprs_packet_pkg;
       put32({label, 3'd0, bottom, 8'd64});
     endfunction
 
-    // ihl below 0 means 5 plus the option words
+    // ihl below 0 means 5 plus the option words; varied fills length, identification and options at random
     function void add_ipv4(logic [7:0] tos, logic [7:0] ttl, logic [7:0] protocol, logic [31:0] source,
                            logic [31:0] destination, int option_words = 0, logic [12:0] fragment_offset = 0,
-                           bit more_fragments = 0, bit bad_checksum = 0, int ihl = -1);
+                           bit more_fragments = 0, bit bad_checksum = 0, int ihl = -1, bit varied = 0);
       int first;
       int length;
-      logic [31:0] sum;
       logic [15:0] checksum;
       if (ihl < 0) begin
         ihl = 5 + option_words;
@@ -331,8 +330,8 @@ package iprs_packet_pkg;
       first = bytes.size();
       put8({4'd4, 4'(ihl)});
       put8(tos);
-      put16(16'd46);
-      put16(16'h1c46);
+      put16(varied ? 16'(random32()) : 16'd46);
+      put16(varied ? 16'(random32()) : 16'h1c46);
       put16({1'b0, 1'b0, more_fragments, fragment_offset});
       put8(ttl);
       put8(protocol);
@@ -340,16 +339,9 @@ package iprs_packet_pkg;
       put32(source);
       put32(destination);
       while (bytes.size() < first + length) begin
-        put8(8'h01);
+        put8(varied ? 8'(random32()) : 8'h01);
       end
-      sum = 0;
-      for (int i = 0; i < length; i += 2) begin
-        sum = sum + {bytes[first + i], bytes[first + i + 1]};
-      end
-      while (sum[31:16] != 0) begin
-        sum = sum[31:16] + sum[15:0];
-      end
-      checksum = ~sum[15:0];
+      checksum = ~word_sum(first, length);
       if (bad_checksum) begin
         checksum = checksum ^ 16'h0101;
       end
@@ -453,6 +445,24 @@ package iprs_packet_pkg;
       end
     endfunction
 
+    function void set16(int position, logic [15:0] value);
+      bytes[position] = value[15:8];
+      bytes[position + 1] = value[7:0];
+    endfunction
+
+    // end-around-carry sum of the 16-bit words from first on
+    function logic [15:0] word_sum(int first, int length);
+      logic [31:0] sum;
+      sum = 0;
+      for (int i = 0; i < length; i += 2) begin
+        sum = sum + {bytes[first + i], bytes[first + i + 1]};
+      end
+      while (sum[31:16] != 0) begin
+        sum = sum[31:16] + sum[15:0];
+      end
+      return sum[15:0];
+    endfunction
+
     function void cut(int length);
       while (bytes.size() > length) begin
         void'(bytes.pop_back());
@@ -500,7 +510,7 @@ package iprs_packet_pkg;
       l4 = random_l4_protocol(0);
       if (protocol == 16'h0800) begin
         add_ipv4(8'(random32()), 8'(random32()), l4, random32(), random32(), random_range(0, 2),
-                 random_chance(5) ? 13'(random32()) : 13'd0, random_chance(10), random_chance(5));
+                 random_chance(5) ? 13'(random32()) : 13'd0, random_chance(10), random_chance(5), -1, 1);
         add_random_l4(l4, 0);
       end
       else if (protocol == 16'h86dd) begin
@@ -538,8 +548,8 @@ package iprs_packet_pkg;
       end
       l4 = random_l4_protocol(1);
       if (ethertype == 16'h0800) begin
-        add_ipv4(8'(random32()), 8'(random32()), l4, random32(), random32(), random_range(0, 3),
-                 random_chance(5) ? 13'(random32()) : 13'd0, random_chance(10), random_chance(5));
+        add_ipv4(8'(random32()), 8'(random32()), l4, random32(), random32(), random_range(0, 10),
+                 random_chance(5) ? 13'(random32()) : 13'd0, random_chance(10), random_chance(5), -1, 1);
         add_random_l4(l4, 1);
       end
       else if (ethertype == 16'h86dd) begin

@@ -4,8 +4,9 @@ module iprs_tb;
 
   import iprs_packet_pkg::*;
 
-  // outputs for input edge n are compared at output edge n + 12
-  localparam int MODEL_DELAY = 12;
+  // a word on the bus before edge n leaves at edge n + 10, 11 cycles port to port
+  localparam int OUTPUT_DELAY = 10;
+  localparam int PARSE_DEPTH = 96;
   localparam int RESET_CYCLES = 24;
   localparam int DRAIN_CYCLES = 40;
   localparam int DETAIL_LIMIT = 20;
@@ -85,6 +86,7 @@ module iprs_tb;
   int judge_from;
   int mismatches;
   bit model_valid_seen [3];
+  bit held_mismatch [3];
 
   // what the bench itself expects at pd_* and hv*
   typedef struct {
@@ -185,8 +187,18 @@ module iprs_tb;
     if (expected.valid === 1'b1) begin
       model_valid_seen[0] = 1;
     end
+    // a wrong word or vector that is then held is counted, not shown again
     if (check_data && differs(expected.data, pd_data)) begin
-      mismatch($sformatf("model: pd_data expected %0h got %0h", expected.data, pd_data));
+      if (!(held_mismatch[0] && expected.valid !== 1'b1)) begin
+        mismatch($sformatf("model: pd_data expected %0h got %0h", expected.data, pd_data));
+      end
+      else begin
+        mismatches++;
+      end
+      held_mismatch[0] = 1;
+    end
+    else begin
+      held_mismatch[0] = 0;
     end
     if (pd_sop !== expected.sop) begin
       mismatch($sformatf("model: pd_sop expected %h got %h", expected.sop, pd_sop));
@@ -210,8 +222,17 @@ module iprs_tb;
       model_valid_seen[1] = 1;
     end
     if (check_data && differs(expected.hv0_data, hv0_data)) begin
-      mismatch($sformatf("model: hv0_data (valid %b)", hv0_valid));
-      vector_fields("hv0_data", expected.hv0_data, hv0_data);
+      if (!(held_mismatch[1] && expected.hv0_valid !== 1'b1)) begin
+        mismatch($sformatf("model: hv0_data (valid %b)", hv0_valid));
+        vector_fields("hv0_data", expected.hv0_data, hv0_data);
+      end
+      else begin
+        mismatches++;
+      end
+      held_mismatch[1] = 1;
+    end
+    else begin
+      held_mismatch[1] = 0;
     end
     if (hv1_valid !== expected.hv1_valid) begin
       mismatch($sformatf("model: hv1_valid expected %b got %b", expected.hv1_valid, hv1_valid));
@@ -221,8 +242,17 @@ module iprs_tb;
       model_valid_seen[2] = 1;
     end
     if (check_data && differs(expected.hv1_data, hv1_data)) begin
-      mismatch($sformatf("model: hv1_data (valid %b)", hv1_valid));
-      vector_fields("hv1_data", expected.hv1_data, hv1_data);
+      if (!(held_mismatch[2] && expected.hv1_valid !== 1'b1)) begin
+        mismatch($sformatf("model: hv1_data (valid %b)", hv1_valid));
+        vector_fields("hv1_data", expected.hv1_data, hv1_data);
+      end
+      else begin
+        mismatches++;
+      end
+      held_mismatch[2] = 1;
+    end
+    else begin
+      held_mismatch[2] = 0;
     end
   endfunction
 
@@ -356,6 +386,10 @@ module iprs_tb;
         if (latency > latency_max) begin
           latency_max = latency;
         end
+        if (latency != OUTPUT_DELAY + 1) begin
+          mismatch($sformatf("the word from input cycle %0d left after %0d cycles port to port, not %0d",
+                             word.edge_index, latency, OUTPUT_DELAY + 1));
+        end
         if (pd_sop !== word.sop || pd_eop !== word.eop || pd_eop_byte !== word.eop_byte || pd_err !== word.err) begin
           mismatch($sformatf({"markers of the word from input cycle %0d: expected sop %h eop %h eop_byte %h err %h, ",
                               "got sop %h eop %h eop_byte %h err %h"}, word.edge_index, word.sop, word.eop,
@@ -403,10 +437,10 @@ module iprs_tb;
     // inputs for edge edge_count + 1
     model.step(rst_n, agg_valid, agg_data, agg_sop, agg_eop, agg_eop_byte, agg_err, agg_src_port);
     if (model.expected(expected)) begin
-      model_expected[edge_count + MODEL_DELAY] = expected;
+      model_expected[edge_count + OUTPUT_DELAY] = expected;
     end
     if (judge_from < 0) begin
-      judge_from = edge_count + 1 + MODEL_DELAY;
+      judge_from = edge_count + 1 + OUTPUT_DELAY;
     end
     track_input(edge_count + 1, word);
 
@@ -464,9 +498,19 @@ module iprs_tb;
     endfunction
 
     // every decoder, tunnel and unsupported next header, with vectors typed from the specification
+    // each case once in half 0 and once in half 1
+    function void send_both(packet b, logic [4:0] port, header_vector v, int length = 0);
+      stream.align(0);
+      send(b, port, v, length);
+      stream.align(1);
+      send(b, port, v, length);
+    endfunction
+
     function void test_protocols();
       packet b;
       header_vector v;
+      logic [15:0] corner_checksum [8] = '{16'h0000, 16'hffff, 16'hfffe, 16'h8000, 16'hffff, 16'h0000, 16'h0001,
+                                           16'hffff};
 
       // profiles for ports 20 to 28 each lack one protocol, port 29 lacks all
       for (int bit_index = 0; bit_index < 9; bit_index++) begin
@@ -485,7 +529,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd6, 8'h10, 8'd64);
       v.expect_tcp(34, 16'd1234, 16'd80, 8'h12);
-      send(b, 5'd1, v);
+      send_both(b, 5'd1, v);
 
       // ipv4 with two option words, udp to another port
       b = new();
@@ -497,7 +541,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_B, MAC_A, 16'h0800);
       v.expect_ipv4(14, IPV4_C, IPV4_D, 8'd17, 8'hb8, 8'd17);
       v.expect_udp(42, 16'd5000, 16'd53);
-      send(b, 5'd2, v);
+      send_both(b, 5'd2, v);
 
       // ipv4 checksum bad, parse goes on
       b = new();
@@ -510,7 +554,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_C, 8'd6, 8'h00, 8'd5);
       v.expect_tcp(38, 16'd443, 16'd50000, 8'h18);
-      send(b, 5'd3, v);
+      send_both(b, 5'd3, v);
 
       // ipv4 non-first fragment stops after ipv4
       b = new();
@@ -522,7 +566,7 @@ module iprs_tb;
       v.set(FRAGMENT, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_B, IPV4_A, 8'd17, 8'h04, 8'd99);
-      send(b, 5'd4, v);
+      send_both(b, 5'd4, v);
 
       // ipv4 first fragment parses on
       b = new();
@@ -534,7 +578,100 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_B, IPV4_A, 8'd17, 8'h04, 8'd99);
       v.expect_udp(34, 16'd7, 16'd9);
-      send(b, 5'd5, v);
+      send_both(b, 5'd5, v);
+
+      // ipv4 checksum corners: the other words sum to 0xffff, so a checksum of 0x0000 or 0xffff checks
+      for (int k = 0; k < 8; k++) begin
+        b = new();
+        b.add_macs(MAC_B, MAC_D);
+        b.put16(16'h0800);
+        b.add_ipv4(8'hff, 8'hff, 8'd17, (k % 2 == 1) ? 32'hffff_ffff : IPV4_A, (k >= 4) ? 32'hffff_ffff : IPV4_C,
+                   3 * (k % 4));
+        for (int i = 34; i < 34 + 12 * (k % 4); i += 2) begin
+          b.set16(i, 16'hffff);
+        end
+        b.set16(18, 16'h0000);
+        b.set16(24, 16'h0000);
+        b.set16(18, ~b.word_sum(14, 20 + 12 * (k % 4)));
+        b.set16(24, corner_checksum[k]);
+        b.add_udp(16'hffff, 16'hfffe);
+        v = new();
+        v.set(OUTER_CHECKSUM_BAD, k == 2 || k == 3 || k == 6);
+        v.expect_ethernet(MAC_B, MAC_D, 16'h0800);
+        v.expect_ipv4(14, (k % 2 == 1) ? 32'hffff_ffff : IPV4_A, (k >= 4) ? 32'hffff_ffff : IPV4_C, 8'd17, 8'hff,
+                      8'hff);
+        v.expect_udp(34 + 12 * (k % 4), 16'hffff, 16'hfffe);
+        send_both(b, 5'd30, v);
+      end
+
+      // ipv4 headers of nearly all ones, checksum good and off by one
+      for (int k = 0; k < 4; k++) begin
+        b = new();
+        b.add_macs(MAC_B, MAC_D);
+        b.put16(16'h0800);
+        b.add_ipv4(8'hff, 8'hff, 8'hff, 32'hffff_ffff, 32'hffff_ffff, (k < 2) ? 10 : 0);
+        for (int i = 16; i < ((k < 2) ? 74 : 34); i += 2) begin
+          b.set16(i, 16'hffff);
+        end
+        b.set16(20, 16'he000);
+        b.set16(24, 16'h0000);
+        b.set16(24, ~b.word_sum(14, (k < 2) ? 60 : 20) + 16'(k % 2));
+        v = new();
+        v.set(UNSUPPORTED, 1);
+        v.set(OUTER_CHECKSUM_BAD, k % 2);
+        v.expect_ethernet(MAC_B, MAC_D, 16'h0800);
+        v.expect_ipv4(14, 32'hffff_ffff, 32'hffff_ffff, 8'hff, 8'hff, 8'hff);
+        send_both(b, 5'd30, v);
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        b = new();
+        b.add_macs(MAC_B, MAC_D);
+        b.put16(16'h0800);
+        b.add_ipv4(8'h00, 8'd64, 8'd47, IPV4_A, IPV4_B);
+        b.add_gre(0, 0, 0, 16'h0800, 32'h0, 32'h0);
+        b.add_ipv4(8'hff, 8'hff, 8'hff, 32'hffff_ffff, 32'hffff_ffff, 9);
+        for (int i = 40; i < 94; i += 2) begin
+          b.set16(i, 16'hffff);
+        end
+        b.set16(44, 16'he000);
+        b.set16(48, 16'h0000);
+        b.set16(48, ~b.word_sum(38, 56) + 16'(k));
+        v = new();
+        v.set(UNSUPPORTED, 1);
+        v.set(INNER_CHECKSUM_BAD, k);
+        v.expect_ethernet(MAC_B, MAC_D, 16'h0800);
+        v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
+        v.expect_tunnel(3, 34, 32'h0);
+        v.expect_inner_l3(1, 38, 32'hffff_ffff, 32'hffff_ffff, 8'hff);
+        send_both(b, 5'd30, v);
+      end
+
+      // inner ipv4 checksum corners behind gre
+      for (int k = 0; k < 4; k++) begin
+        b = new();
+        b.add_macs(MAC_B, MAC_D);
+        b.put16(16'h0800);
+        b.add_ipv4(8'h00, 8'd64, 8'd47, IPV4_A, IPV4_B);
+        b.add_gre(0, 0, 0, 16'h0800, 32'h0, 32'h0);
+        b.add_ipv4(8'hff, 8'hff, 8'd6, 32'hffff_ffff, (k >= 2) ? 32'hffff_ffff : IPV4_D, k);
+        for (int i = 58; i < 58 + 4 * k; i += 2) begin
+          b.set16(i, 16'hffff);
+        end
+        b.set16(42, 16'h0000);
+        b.set16(48, 16'h0000);
+        b.set16(42, ~b.word_sum(38, 20 + 4 * k));
+        b.set16(48, corner_checksum[k + 1]);
+        b.add_tcp(16'hfffd, 16'hfffc, 8'hff);
+        v = new();
+        v.set(INNER_CHECKSUM_BAD, k == 1 || k == 2);
+        v.expect_ethernet(MAC_B, MAC_D, 16'h0800);
+        v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
+        v.expect_tunnel(3, 34, 32'h0);
+        v.expect_inner_l3(1, 38, 32'hffff_ffff, (k >= 2) ? 32'hffff_ffff : IPV4_D, 8'd6);
+        v.expect_inner_l4(1, 58 + 4 * k, 16'hfffd, 16'hfffc);
+        send_both(b, 5'd30, v);
+      end
 
       // ipv4 with an ihl below 5 takes 20 bytes
       b = new();
@@ -546,7 +683,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd6, 8'h00, 8'd64);
       v.expect_tcp(34, 16'd20, 16'd21, 8'h01);
-      send(b, 5'd6, v);
+      send_both(b, 5'd6, v);
 
       // one vlan tag with tpid1
       b = new();
@@ -561,7 +698,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_C, MAC_D, 16'h0800);
       v.expect_ipv4(18, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(38, 16'd1000, 16'd2000);
-      send(b, 5'd7, v);
+      send_both(b, 5'd7, v);
 
       // one vlan tag with tpid0
       b = new();
@@ -576,7 +713,27 @@ module iprs_tb;
       v.expect_ethernet(MAC_C, MAC_D, 16'h86dd);
       v.expect_ipv6(18, IPV6_A, IPV6_B, 8'd17, 8'h2e, 8'd255);
       v.expect_udp(58, 16'd546, 16'd547);
-      send(b, 5'd8, v);
+      send_both(b, 5'd8, v);
+
+      // one tag, and ipv4 lengths equal to the tpids where a second tag would end
+      for (int k = 0; k < 2; k++) begin
+        b = new();
+        b.add_macs(MAC_C, MAC_D);
+        b.add_tag(16'h8100, 16'h0065);
+        b.put16(16'h0800);
+        b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+        b.set16(20, (k == 0) ? 16'h8100 : 16'h88a8);
+        b.set16(28, 16'h0000);
+        b.set16(28, ~b.word_sum(18, 20));
+        b.add_udp(16'd1001, 16'd2001);
+        v = new();
+        v.set(VLAN_COUNT, 1);
+        v.set(TCI0, 16'h0065);
+        v.expect_ethernet(MAC_C, MAC_D, 16'h0800);
+        v.expect_ipv4(18, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+        v.expect_udp(38, 16'd1001, 16'd2001);
+        send_both(b, 5'd7, v);
+      end
 
       // two vlan tags, tpid0 then tpid1
       b = new();
@@ -593,7 +750,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_D, 16'h86dd);
       v.expect_ipv6(22, IPV6_C, IPV6_D, 8'd6, 8'h00, 8'd64);
       v.expect_tcp(62, 16'd22, 16'd60000, 8'h10);
-      send(b, 5'd9, v);
+      send_both(b, 5'd9, v);
 
       // two vlan tags, tpid1 then tpid0
       b = new();
@@ -610,7 +767,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_D, 16'h0800);
       v.expect_ipv4(22, IPV4_D, IPV4_C, 8'd6, 8'h00, 8'd1);
       v.expect_tcp(42, 16'd179, 16'd1179, 8'h02);
-      send(b, 5'd10, v);
+      send_both(b, 5'd10, v);
 
       // a tpid after two tags is an unsupported ethertype
       b = new();
@@ -625,7 +782,7 @@ module iprs_tb;
       v.set(TCI1, 16'h0022);
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_D, 16'h8100);
-      send(b, 5'd11, v);
+      send_both(b, 5'd11, v);
 
       // mpls, one label
       b = new();
@@ -640,7 +797,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
       v.expect_ipv4(18, IPV4_A, IPV4_B, 8'd6, 8'h00, 8'd64);
       v.expect_tcp(38, 16'd1, 16'd2, 8'h11);
-      send(b, 5'd12, v);
+      send_both(b, 5'd12, v);
 
       // mpls, two labels, upstream ethertype
       b = new();
@@ -657,7 +814,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_B, MAC_C, 16'h8848);
       v.expect_ipv6(22, IPV6_A, IPV6_D, 8'd17, 8'h80, 8'd2);
       v.expect_udp(62, 16'd3784, 16'd3785);
-      send(b, 5'd13, v);
+      send_both(b, 5'd13, v);
 
       // vlan and three mpls labels
       b = new();
@@ -679,7 +836,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
       v.expect_ipv4(30, IPV4_C, IPV4_A, 8'd17, 8'h00, 8'd64);
       v.expect_udp(50, 16'd10, 16'd20);
-      send(b, 5'd14, v);
+      send_both(b, 5'd14, v);
 
       // four mpls labels
       b = new();
@@ -700,7 +857,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
       v.expect_ipv6(30, IPV6_B, IPV6_C, 8'd6, 8'h00, 8'd64);
       v.expect_tcp(70, 16'd80, 16'd8080, 8'h04);
-      send(b, 5'd15, v);
+      send_both(b, 5'd15, v);
 
       // five mpls labels: no bottom of stack in four
       b = new();
@@ -717,7 +874,7 @@ module iprs_tb;
       end
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
-      send(b, 5'd16, v);
+      send_both(b, 5'd16, v);
 
       // mpls with an unknown version nibble
       b = new();
@@ -731,7 +888,7 @@ module iprs_tb;
       v.set(LABEL0, 20'h54321);
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
-      send(b, 5'd17, v);
+      send_both(b, 5'd17, v);
 
       // ipv6, udp
       b = new();
@@ -743,7 +900,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_D, IPV6_A, 8'd17, 8'hfc, 8'd1);
       v.expect_udp(54, 16'd40000, 16'd8080);
-      send(b, 5'd18, v);
+      send_both(b, 5'd18, v);
 
       // ipv6 with hop-by-hop
       b = new();
@@ -758,7 +915,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd6, 8'h00, 8'd64);
       v.expect_tcp(62, 16'd5, 16'd6, 8'h20);
-      send(b, 5'd19, v);
+      send_both(b, 5'd19, v);
 
       // ipv6 with routing
       b = new();
@@ -773,7 +930,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(78, 16'd5, 16'd6);
-      send(b, 5'd0, v);
+      send_both(b, 5'd0, v);
 
       // ipv6 with destination options
       b = new();
@@ -788,7 +945,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd6, 8'h00, 8'd64);
       v.expect_tcp(70, 16'd5, 16'd6, 8'h20);
-      send(b, 5'd1, v);
+      send_both(b, 5'd1, v);
 
       // ipv6 with a first fragment
       b = new();
@@ -803,7 +960,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(62, 16'd5, 16'd6);
-      send(b, 5'd2, v);
+      send_both(b, 5'd2, v);
 
       // ipv6 with a non-first fragment
       b = new();
@@ -818,7 +975,7 @@ module iprs_tb;
       v.set(EXTENSION0_OFFSET, 54);
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
-      send(b, 5'd3, v);
+      send_both(b, 5'd3, v);
 
       // ipv6, hop-by-hop, destination options
       b = new();
@@ -826,7 +983,7 @@ module iprs_tb;
       b.put16(16'h86dd);
       b.add_ipv6(8'h00, 8'd0, 8'd64, IPV6_A, IPV6_B);
       b.add_extension(8'd60, 0);
-      b.add_extension(8'd6, 1);
+      b.add_extension(8'd6, 0);
       b.add_tcp(16'd5, 16'd6, 8'h20);
       v = new();
       v.set(EXTENSION_COUNT, 2);
@@ -834,8 +991,8 @@ module iprs_tb;
       v.set(EXTENSION1_OFFSET, 62);
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd6, 8'h00, 8'd64);
-      v.expect_tcp(78, 16'd5, 16'd6, 8'h20);
-      send(b, 5'd4, v);
+      v.expect_tcp(70, 16'd5, 16'd6, 8'h20);
+      send_both(b, 5'd4, v);
 
       // ipv6, routing, fragment
       b = new();
@@ -852,7 +1009,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(70, 16'd5, 16'd6);
-      send(b, 5'd5, v);
+      send_both(b, 5'd5, v);
 
       // ipv6 with a third extension header
       b = new();
@@ -870,7 +1027,7 @@ module iprs_tb;
       v.set(EXTENSION1_OFFSET, 62);
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd60, 8'h00, 8'd64);
-      send(b, 5'd6, v);
+      send_both(b, 5'd6, v);
 
       // unsupported next headers: ipv6, ipv4, ethertype, extension
       b = new();
@@ -881,7 +1038,7 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd58, 8'h00, 8'd64);
-      send(b, 5'd7, v);
+      send_both(b, 5'd7, v);
 
       b = new();
       b.add_macs(MAC_D, MAC_A);
@@ -894,7 +1051,7 @@ module iprs_tb;
       v.set(EXTENSION0_OFFSET, 54);
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd59, 8'h00, 8'd64);
-      send(b, 5'd8, v);
+      send_both(b, 5'd8, v);
 
       b = new();
       b.add_macs(MAC_A, MAC_B);
@@ -904,7 +1061,7 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd1, 8'h00, 8'd64);
-      send(b, 5'd9, v);
+      send_both(b, 5'd9, v);
 
       b = new();
       b.add_macs(MAC_A, MAC_B);
@@ -912,7 +1069,7 @@ module iprs_tb;
       v = new();
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0806);
-      send(b, 5'd10, v);
+      send_both(b, 5'd10, v);
 
       // ipv6 extension header next to ipv4 is unsupported
       b = new();
@@ -923,7 +1080,7 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd43, 8'h00, 8'd64);
-      send(b, 5'd11, v);
+      send_both(b, 5'd11, v);
 
       // udp to another port ends the parse
       b = new();
@@ -936,9 +1093,9 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd4789, 16'd4790);
-      send(b, 5'd12, v);
+      send_both(b, 5'd12, v);
 
-      // vxlan, inner ethernet, ipv4, tcp
+      // vxlan, inner ethernet, ipv4, udp
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h0800);
@@ -947,38 +1104,17 @@ module iprs_tb;
       b.add_vxlan(24'h123456);
       b.add_macs(MAC_C, MAC_D);
       b.put16(16'h0800);
-      b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_C, IPV4_D);
-      b.add_tcp(16'd33000, 16'd443, 8'h18);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd33000, 16'd53);
       v = new();
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd49152, 16'd4789);
       v.expect_tunnel(1, 42, 32'h123456);
       v.expect_inner_ethernet(50, MAC_C);
-      v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd6);
-      v.expect_inner_l4(1, 84, 16'd33000, 16'd443);
-      send(b, 5'd13, v);
-
-      // vxlan, inner ipv6 and udp, ending exactly at the parse depth
-      b = new();
-      b.add_macs(MAC_A, MAC_B);
-      b.put16(16'h0800);
-      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
-      b.add_udp(16'd49153, 16'd4789);
-      b.add_vxlan(24'hfedcba);
-      b.add_macs(MAC_D, MAC_C);
-      b.put16(16'h86dd);
-      b.add_ipv6(8'h00, 8'd17, 8'd64, IPV6_C, IPV6_D);
-      b.add_udp(16'd1111, 16'd2222);
-      v = new();
-      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
-      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
-      v.expect_udp(34, 16'd49153, 16'd4789);
-      v.expect_tunnel(1, 42, 32'hfedcba);
-      v.expect_inner_ethernet(50, MAC_D);
-      v.expect_inner_l3(2, 64, IPV6_C, IPV6_D, 8'd17);
-      v.expect_inner_l4(2, 104, 16'd1111, 16'd2222);
-      send(b, 5'd14, v, 160);
+      v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd17);
+      v.expect_inner_l4(2, 84, 16'd33000, 16'd53);
+      send_both(b, 5'd13, v);
 
       // inner udp to the vxlan port is not a second tunnel
       b = new();
@@ -1000,7 +1136,67 @@ module iprs_tb;
       v.expect_inner_ethernet(50, MAC_C);
       v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd17);
       v.expect_inner_l4(2, 84, 16'd5555, 16'd4789);
-      send(b, 5'd15, v);
+      send_both(b, 5'd15, v);
+
+      // vxlan reserved bytes that look like a protocol type change nothing
+      for (int k = 0; k < 2; k++) begin
+        b = new();
+        b.add_macs(MAC_A, MAC_B);
+        b.put16(16'h0800);
+        b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+        b.add_udp(16'd49156, 16'd4789);
+        b.add_vxlan(24'h00beef);
+        b.set16(44, (k == 0) ? 16'h0800 : 16'h86dd);
+        b.add_macs(MAC_D, MAC_C);
+        b.put16(16'h0800);
+        b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+        b.add_udp(16'd15, 16'd16);
+        v = new();
+        v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+        v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+        v.expect_udp(34, 16'd49156, 16'd4789);
+        v.expect_tunnel(1, 42, 32'h00beef);
+        v.expect_inner_ethernet(50, MAC_D);
+        v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd17);
+        v.expect_inner_l4(2, 84, 16'd15, 16'd16);
+        send_both(b, 5'd16, v);
+      end
+
+      // geneve version bits and gre routing, recursion and version bits do not change the lengths
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+      b.add_udp(16'd50010, 16'd6081);
+      b.add_geneve(1, 16'h0800, 24'h0c0ffe);
+      b.bytes[42] = 8'hc1;
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd17, 16'd18);
+      v = new();
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+      v.expect_udp(34, 16'd50010, 16'd6081);
+      v.expect_tunnel(2, 42, 32'h0c0ffe);
+      v.expect_inner_l3(1, 54, IPV4_C, IPV4_D, 8'd17);
+      v.expect_inner_l4(2, 74, 16'd17, 16'd18);
+      send_both(b, 5'd17, v);
+
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd47, IPV4_A, IPV4_B);
+      b.add_gre(1, 1, 0, 16'h0800, 32'h1357_9bdf, 32'h0);
+      b.bytes[34] = 8'hef;
+      b.bytes[35] = 8'h07;
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd19, 16'd20);
+      v = new();
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
+      v.expect_tunnel(3, 34, 32'h1357_9bdf);
+      v.expect_inner_l3(1, 46, IPV4_C, IPV4_D, 8'd17);
+      v.expect_inner_l4(2, 66, 16'd19, 16'd20);
+      send_both(b, 5'd18, v);
 
       // vxlan with an inner vlan tag: unsupported inner ethertype
       b = new();
@@ -1019,7 +1215,7 @@ module iprs_tb;
       v.expect_udp(54, 16'd49155, 16'd4789);
       v.expect_tunnel(1, 62, 32'h00abcd);
       v.expect_inner_ethernet(70, MAC_C);
-      send(b, 5'd16, v);
+      send_both(b, 5'd16, v);
 
       // geneve without options, inner ethernet, ipv4, udp
       b = new();
@@ -1040,15 +1236,15 @@ module iprs_tb;
       v.expect_inner_ethernet(50, MAC_D);
       v.expect_inner_l3(1, 64, IPV4_D, IPV4_C, 8'd17);
       v.expect_inner_l4(2, 84, 16'd68, 16'd67);
-      send(b, 5'd17, v);
+      send_both(b, 5'd17, v);
 
-      // geneve with two option words, inner ipv4 and tcp
+      // geneve with an option word, inner ipv4 and tcp
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h0800);
       b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
       b.add_udp(16'd50001, 16'd6081);
-      b.add_geneve(2, 16'h0800, 24'h0000ff);
+      b.add_geneve(1, 16'h0800, 24'h0000ff);
       b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_C, IPV4_D);
       b.add_tcp(16'd25, 16'd2525, 8'h19);
       v = new();
@@ -1056,27 +1252,26 @@ module iprs_tb;
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd50001, 16'd6081);
       v.expect_tunnel(2, 42, 32'h0000ff);
-      v.expect_inner_l3(1, 58, IPV4_C, IPV4_D, 8'd6);
-      v.expect_inner_l4(1, 78, 16'd25, 16'd2525);
-      send(b, 5'd18, v);
+      v.expect_inner_l3(1, 54, IPV4_C, IPV4_D, 8'd6);
+      v.expect_inner_l4(1, 74, 16'd25, 16'd2525);
+      send_both(b, 5'd18, v);
 
-      // geneve with one option word, inner ipv6 and udp
+      // geneve, inner ipv6 with an unsupported next header
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h0800);
       b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
       b.add_udp(16'd50002, 16'd6081);
-      b.add_geneve(1, 16'h86dd, 24'h100000);
-      b.add_ipv6(8'h00, 8'd17, 8'd64, IPV6_C, IPV6_D);
-      b.add_udp(16'd3, 16'd4);
+      b.add_geneve(0, 16'h86dd, 24'h100000);
+      b.add_ipv6(8'h00, 8'd58, 8'd64, IPV6_C, IPV6_D);
       v = new();
+      v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd50002, 16'd6081);
       v.expect_tunnel(2, 42, 32'h100000);
-      v.expect_inner_l3(2, 54, IPV6_C, IPV6_D, 8'd17);
-      v.expect_inner_l4(2, 94, 16'd3, 16'd4);
-      send(b, 5'd19, v);
+      v.expect_inner_l3(2, 50, IPV6_C, IPV6_D, 8'd58);
+      send_both(b, 5'd19, v);
 
       // geneve with an unknown protocol
       b = new();
@@ -1091,7 +1286,7 @@ module iprs_tb;
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd50003, 16'd6081);
       v.expect_tunnel(2, 42, 32'h000042);
-      send(b, 5'd0, v);
+      send_both(b, 5'd0, v);
 
       // gre without flags, inner ipv4 and udp
       b = new();
@@ -1107,25 +1302,25 @@ module iprs_tb;
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_l3(1, 38, IPV4_C, IPV4_D, 8'd17);
       v.expect_inner_l4(2, 58, 16'd111, 16'd222);
-      send(b, 5'd1, v);
+      send_both(b, 5'd1, v);
 
-      // gre with key, inner ipv6 and tcp
+      // gre with key, inner ipv6 and udp
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h0800);
       b.add_ipv4(8'h00, 8'd64, 8'd47, IPV4_A, IPV4_B);
       b.add_gre(0, 1, 0, 16'h86dd, 32'hcafe_f00d, 32'h0);
-      b.add_ipv6(8'h00, 8'd6, 8'd64, IPV6_C, IPV6_D);
-      b.add_tcp(16'd1, 16'd2, 8'h02);
+      b.add_ipv6(8'h00, 8'd17, 8'd64, IPV6_C, IPV6_D);
+      b.add_udp(16'd1, 16'd2);
       v = new();
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'hcafe_f00d);
-      v.expect_inner_l3(2, 42, IPV6_C, IPV6_D, 8'd6);
-      v.expect_inner_l4(1, 82, 16'd1, 16'd2);
-      send(b, 5'd2, v);
+      v.expect_inner_l3(2, 42, IPV6_C, IPV6_D, 8'd17);
+      v.expect_inner_l4(2, 82, 16'd1, 16'd2);
+      send_both(b, 5'd2, v);
 
-      // gre with checksum, key and sequence, inner ethernet, ipv4, tcp
+      // gre with checksum, key and sequence, inner ethernet, ipv4, udp
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h0800);
@@ -1133,16 +1328,16 @@ module iprs_tb;
       b.add_gre(1, 1, 1, 16'h6558, 32'h0102_0304, 32'h0000_0099);
       b.add_macs(MAC_C, MAC_D);
       b.put16(16'h0800);
-      b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_C, IPV4_D);
-      b.add_tcp(16'd3, 16'd4, 8'h01);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd3, 16'd4);
       v = new();
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'h0102_0304);
       v.expect_inner_ethernet(50, MAC_C);
-      v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd6);
-      v.expect_inner_l4(1, 84, 16'd3, 16'd4);
-      send(b, 5'd3, v);
+      v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd17);
+      v.expect_inner_l4(2, 84, 16'd3, 16'd4);
+      send_both(b, 5'd3, v);
 
       // gre with checksum and sequence, no key
       b = new();
@@ -1158,7 +1353,7 @@ module iprs_tb;
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_l3(1, 46, IPV4_C, IPV4_D, 8'd17);
       v.expect_inner_l4(2, 66, 16'd5, 16'd6);
-      send(b, 5'd4, v);
+      send_both(b, 5'd4, v);
 
       // gre with key and sequence over ipv6
       b = new();
@@ -1166,17 +1361,17 @@ module iprs_tb;
       b.put16(16'h86dd);
       b.add_ipv6(8'h00, 8'd47, 8'd64, IPV6_A, IPV6_B);
       b.add_gre(0, 1, 1, 16'h0800, 32'h7777_0001, 32'h1);
-      b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_C, IPV4_D);
-      b.add_tcp(16'd7, 16'd8, 8'h10);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd7, 16'd8);
       v = new();
       v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 54, 32'h7777_0001);
-      v.expect_inner_l3(1, 66, IPV4_C, IPV4_D, 8'd6);
-      v.expect_inner_l4(1, 86, 16'd7, 16'd8);
-      send(b, 5'd5, v);
+      v.expect_inner_l3(1, 66, IPV4_C, IPV4_D, 8'd17);
+      v.expect_inner_l4(2, 86, 16'd7, 16'd8);
+      send_both(b, 5'd5, v);
 
-      // gre with sequence only, inner ethernet, ipv6, udp
+      // gre with sequence only, inner ethernet and ipv6 ending at 96 bytes, unsupported next header
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h0800);
@@ -1184,16 +1379,15 @@ module iprs_tb;
       b.add_gre(0, 0, 1, 16'h6558, 32'h0, 32'h0000_1000);
       b.add_macs(MAC_D, MAC_C);
       b.put16(16'h86dd);
-      b.add_ipv6(8'h00, 8'd17, 8'd64, IPV6_C, IPV6_D);
-      b.add_udp(16'd11, 16'd12);
+      b.add_ipv6(8'h00, 8'd58, 8'd64, IPV6_C, IPV6_D);
       v = new();
+      v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_ethernet(42, MAC_D);
-      v.expect_inner_l3(2, 56, IPV6_C, IPV6_D, 8'd17);
-      v.expect_inner_l4(2, 96, 16'd11, 16'd12);
-      send(b, 5'd5, v);
+      v.expect_inner_l3(2, 56, IPV6_C, IPV6_D, 8'd58);
+      send_both(b, 5'd5, v);
 
       // gre with checksum and key: the key follows the checksum word
       b = new();
@@ -1209,7 +1403,7 @@ module iprs_tb;
       v.expect_tunnel(3, 34, 32'h00c0_ffee);
       v.expect_inner_l3(2, 46, IPV6_C, IPV6_D, 8'd17);
       v.expect_inner_l4(2, 86, 16'd13, 16'd14);
-      send(b, 5'd5, v);
+      send_both(b, 5'd5, v);
 
       // gre with checksum only and an unknown protocol
       b = new();
@@ -1222,7 +1416,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'h0);
-      send(b, 5'd6, v);
+      send_both(b, 5'd6, v);
 
       // inner ipv4 checksum bad
       b = new();
@@ -1239,7 +1433,7 @@ module iprs_tb;
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_l3(1, 38, IPV4_C, IPV4_D, 8'd6);
       v.expect_inner_l4(1, 62, 16'd9, 16'd10);
-      send(b, 5'd7, v);
+      send_both(b, 5'd7, v);
 
       // inner ipv4 non-first fragment
       b = new();
@@ -1257,7 +1451,7 @@ module iprs_tb;
       v.expect_udp(34, 16'd50004, 16'd6081);
       v.expect_tunnel(2, 42, 32'h000011);
       v.expect_inner_l3(1, 50, IPV4_C, IPV4_D, 8'd17);
-      send(b, 5'd8, v);
+      send_both(b, 5'd8, v);
 
       // inner gre and inner extension headers are unsupported
       b = new();
@@ -1273,7 +1467,7 @@ module iprs_tb;
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_l3(1, 38, IPV4_C, IPV4_D, 8'd47);
-      send(b, 5'd9, v);
+      send_both(b, 5'd9, v);
 
       b = new();
       b.add_macs(MAC_A, MAC_B);
@@ -1288,7 +1482,7 @@ module iprs_tb;
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_l3(2, 38, IPV6_C, IPV6_D, 8'd0);
-      send(b, 5'd10, v);
+      send_both(b, 5'd10, v);
 
       // inner ethernet with an mpls ethertype is unsupported
       b = new();
@@ -1307,7 +1501,7 @@ module iprs_tb;
       v.expect_udp(34, 16'd50005, 16'd4789);
       v.expect_tunnel(1, 42, 32'h000022);
       v.expect_inner_ethernet(50, MAC_D);
-      send(b, 5'd11, v);
+      send_both(b, 5'd11, v);
 
       // profile bit 0 off: no vlan tags
       b = new();
@@ -1318,7 +1512,7 @@ module iprs_tb;
       v = new();
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_C, MAC_D, 16'h8100);
-      send(b, 5'd20, v);
+      send_both(b, 5'd20, v);
 
       // profile bit 1 off: no mpls
       b = new();
@@ -1329,7 +1523,7 @@ module iprs_tb;
       v = new();
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
-      send(b, 5'd21, v);
+      send_both(b, 5'd21, v);
 
       // profile bit 2 off: no ipv4, outer or inner
       b = new();
@@ -1339,7 +1533,7 @@ module iprs_tb;
       v = new();
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
-      send(b, 5'd22, v);
+      send_both(b, 5'd22, v);
 
       b = new();
       b.add_macs(MAC_A, MAC_B);
@@ -1354,7 +1548,7 @@ module iprs_tb;
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(54, 16'd50006, 16'd6081);
       v.expect_tunnel(2, 62, 32'h000033);
-      send(b, 5'd22, v);
+      send_both(b, 5'd22, v);
 
       // profile bit 3 off: no ipv6, outer or inner
       b = new();
@@ -1364,7 +1558,7 @@ module iprs_tb;
       v = new();
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
-      send(b, 5'd23, v);
+      send_both(b, 5'd23, v);
 
       b = new();
       b.add_macs(MAC_A, MAC_B);
@@ -1382,7 +1576,7 @@ module iprs_tb;
       v.expect_udp(34, 16'd50007, 16'd4789);
       v.expect_tunnel(1, 42, 32'h000044);
       v.expect_inner_ethernet(50, MAC_C);
-      send(b, 5'd23, v);
+      send_both(b, 5'd23, v);
 
       // profile bit 4 off: no extension headers
       b = new();
@@ -1394,7 +1588,7 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd0, 8'h00, 8'd64);
-      send(b, 5'd24, v);
+      send_both(b, 5'd24, v);
 
       // profile bit 5 off: no tcp or udp, outer or inner
       b = new();
@@ -1406,7 +1600,7 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd6, 8'h00, 8'd64);
-      send(b, 5'd25, v);
+      send_both(b, 5'd25, v);
 
       b = new();
       b.add_macs(MAC_A, MAC_B);
@@ -1421,7 +1615,22 @@ module iprs_tb;
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
       v.expect_tunnel(3, 34, 32'h0);
       v.expect_inner_l3(1, 38, IPV4_C, IPV4_D, 8'd17);
-      send(b, 5'd25, v);
+      send_both(b, 5'd25, v);
+
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd47, IPV4_A, IPV4_B);
+      b.add_gre(0, 1, 0, 16'h86dd, 32'h0000_0025, 32'h0);
+      b.add_ipv6(8'h00, 8'd6, 8'd64, IPV6_C, IPV6_D);
+      b.add_tcp(16'd1, 16'd2, 8'h02);
+      v = new();
+      v.set(UNSUPPORTED, 1);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
+      v.expect_tunnel(3, 34, 32'h0000_0025);
+      v.expect_inner_l3(2, 42, IPV6_C, IPV6_D, 8'd6);
+      send_both(b, 5'd25, v);
 
       // profile bit 6 off: vxlan payload left unparsed
       b = new();
@@ -1434,7 +1643,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd50008, 16'd4789);
-      send(b, 5'd26, v);
+      send_both(b, 5'd26, v);
 
       // profile bit 7 off: geneve payload left unparsed
       b = new();
@@ -1447,7 +1656,7 @@ module iprs_tb;
       v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
       v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
       v.expect_udp(34, 16'd50009, 16'd6081);
-      send(b, 5'd27, v);
+      send_both(b, 5'd27, v);
 
       // profile bit 8 off: no gre
       b = new();
@@ -1459,7 +1668,7 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd47, 8'h00, 8'd64);
-      send(b, 5'd28, v);
+      send_both(b, 5'd28, v);
 
       // the other profiles leave these packets alone
       b = new();
@@ -1487,7 +1696,7 @@ module iprs_tb;
           v.expect_inner_l3(1, 42, IPV4_C, IPV4_D, 8'd17);
           v.expect_inner_l4(2, 62, 16'd1, 16'd2);
         end
-        send(b, 5'(port), v);
+        send_both(b, 5'(port), v);
       end
 
       // profile zero: nothing past ethernet
@@ -1498,7 +1707,7 @@ module iprs_tb;
       v = new();
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_C, MAC_D, 16'h8100);
-      send(b, 5'd29, v);
+      send_both(b, 5'd29, v);
     endfunction
 
     // data packet with one vlan tag of this tpid, ipv4 and udp
@@ -1583,11 +1792,13 @@ module iprs_tb;
         if (address >= 4 && address < 32) begin
           continue;
         end
-        value = 32'h5a00_0000 | 32'(address * 32'h0123 + 32'h0f00);
-        stream.align(0);
-        write_register(8'(address), value);
-        stream.flush();
-        read_register(8'(address), (address >= 32) ? (value & 32'h1ff) : (value & 32'hffff));
+        for (int half = 0; half < 2; half++) begin
+          value = 32'h5a00_0000 | 32'(address * 32'h0123 + 32'h0f00 + half * 32'h0a5);
+          stream.align(half);
+          write_register(8'(address), value);
+          stream.flush();
+          read_register(8'(address), (address >= 32) ? (value & 32'h1ff) : (value & 32'hffff));
+        end
       end
 
       // back to the reset values
@@ -1598,10 +1809,11 @@ module iprs_tb;
         write_register(8'(address), reset_value[address]);
       end
       stream.idle(1);
-      for (int address = 0; address < 4; address++) begin
-        read_register(8'(address), reset_value[address]);
+      for (int address = 0; address < 64; address++) begin
+        if (address < 4 || address >= 32) begin
+          read_register(8'(address), reset_value[address]);
+        end
       end
-      read_register(8'h3f, 32'h1ff);
 
       // rejected operations in both halves, each followed by a read
       for (int half = 0; half < 2; half++) begin
@@ -2035,83 +2247,111 @@ module iprs_tb;
       v.expect_tcp(42, 16'd15, 16'd16, 8'h04);
       send_placed(b, 5'd16, v, 64);
 
-      // parse depth: tcp after a 56-byte hop-by-hop header
+      // parse depth: a 128-byte hop-by-hop header starts below any allowed depth and ends past it
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h86dd);
       b.add_ipv6(8'h00, 8'd0, 8'd64, IPV6_A, IPV6_B);
-      b.add_extension(8'd6, 6);
+      b.add_extension(8'd6, 15);
       b.add_tcp(16'd17, 16'd18, 8'h08);
       v = new();
       v.set(TRUNCATED_DEPTH, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
-      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd6, 8'h00, 8'd64);
+      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd0, 8'h00, 8'd64);
       v.set(EXTENSION_COUNT, 1);
       v.set(EXTENSION0_OFFSET, 54);
-      v.set(L4_TYPE, 1);
-      v.set(L4_OFFSET, 110);
       send_placed(b, 5'd17, v, 300);
-      send_placed(b, 5'd17, v, 113);
+      send_placed(b, 5'd17, v, PARSE_DEPTH + 1);
 
       // the same packet ending at the parse depth is cut at its end
       v = new();
       v.set(TRUNCATED_END, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
+      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd0, 8'h00, 8'd64);
+      v.set(EXTENSION_COUNT, 1);
+      v.set(EXTENSION0_OFFSET, 54);
+      send_placed(b, 5'd18, v, PARSE_DEPTH);
+
+      // parse depth: tcp with fifteen words after destination options
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h86dd);
+      b.add_ipv6(8'h00, 8'd60, 8'd64, IPV6_A, IPV6_B);
+      b.add_extension(8'd6, 1);
+      b.add_tcp(16'd19, 16'd20, 8'h01, 15);
+      v = new();
+      v.set(TRUNCATED_DEPTH, 1);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
       v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd6, 8'h00, 8'd64);
       v.set(EXTENSION_COUNT, 1);
       v.set(EXTENSION0_OFFSET, 54);
       v.set(L4_TYPE, 1);
-      v.set(L4_OFFSET, 110);
-      send_placed(b, 5'd18, v, 112);
+      v.set(L4_OFFSET, 70);
+      send_placed(b, 5'd19, v, 300);
 
-      // parse depth: tcp after two tags, four labels and ipv4 with options
+      // parse depth: inner ipv4 with fifteen words behind two tags and vxlan
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.add_tag(16'h88a8, 16'h0001);
       b.add_tag(16'h8100, 16'h0002);
-      b.put16(16'h8847);
-      b.add_label(20'h00011, 0);
-      b.add_label(20'h00022, 0);
-      b.add_label(20'h00033, 0);
-      b.add_label(20'h00044, 1);
-      b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_A, IPV4_B, 10);
-      b.add_tcp(16'd19, 16'd20, 8'h01);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+      b.add_udp(16'd21, 16'd4789);
+      b.add_vxlan(24'h777777);
+      b.add_macs(MAC_C, MAC_D);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_C, IPV4_D, 10);
       v = new();
       v.set(TRUNCATED_DEPTH, 1);
       v.set(VLAN_COUNT, 2);
       v.set(TCI0, 16'h0001);
       v.set(TCI1, 16'h0002);
-      v.set(MPLS_COUNT, 4);
-      v.set(LABEL0, 20'h00011);
-      v.set(LABEL1, 20'h00022);
-      v.set(LABEL2, 20'h00033);
-      v.set(LABEL3, 20'h00044);
-      v.expect_ethernet(MAC_A, MAC_B, 16'h8847);
-      v.expect_ipv4(38, IPV4_A, IPV4_B, 8'd6, 8'h00, 8'd64);
-      v.set(L4_TYPE, 1);
-      v.set(L4_OFFSET, 98);
-      send_placed(b, 5'd19, v, 300);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(22, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+      v.expect_udp(42, 16'd21, 16'd4789);
+      v.expect_tunnel(1, 50, 32'h777777);
+      v.expect_inner_ethernet(58, MAC_C);
+      v.set(INNER_L3_TYPE, 1);
+      v.set(INNER_L3_OFFSET, 72);
+      send_placed(b, 5'd20, v, 1500);
 
-      // parse depth: inner ipv6 behind vxlan over ipv6
+      // parse depth: geneve with 63 option words
       b = new();
       b.add_macs(MAC_A, MAC_B);
-      b.put16(16'h86dd);
-      b.add_ipv6(8'h00, 8'd17, 8'd64, IPV6_A, IPV6_B);
-      b.add_udp(16'd21, 16'd4789);
-      b.add_vxlan(24'h777777);
-      b.add_macs(MAC_C, MAC_D);
-      b.put16(16'h86dd);
-      b.add_ipv6(8'h00, 8'd6, 8'd64, IPV6_C, IPV6_D);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+      b.add_udp(16'd22, 16'd6081);
+      b.add_geneve(63, 16'h6558, 24'h888888);
       v = new();
       v.set(TRUNCATED_DEPTH, 1);
-      v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
-      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
-      v.expect_udp(54, 16'd21, 16'd4789);
-      v.expect_tunnel(1, 62, 32'h777777);
-      v.expect_inner_ethernet(70, MAC_C);
-      v.set(INNER_L3_TYPE, 2);
-      v.set(INNER_L3_OFFSET, 84);
-      send_placed(b, 5'd20, v, 1500);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+      v.expect_udp(34, 16'd22, 16'd6081);
+      v.expect_tunnel(2, 42, 32'h0);
+      send_placed(b, 5'd21, v, 400);
+
+      // inner ipv4 ends exactly at the parse depth and is kept, inner tcp is cut (depths up to 124)
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+      b.add_udp(16'd23, 16'd4789);
+      b.add_vxlan(24'h999999);
+      b.add_macs(MAC_C, MAC_D);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd6, IPV4_C, IPV4_D, (PARSE_DEPTH - 64) / 4 - 5);
+      b.add_tcp(16'd24, 16'd25, 8'h02);
+      v = new();
+      v.set(TRUNCATED_DEPTH, 1);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+      v.expect_udp(34, 16'd23, 16'd4789);
+      v.expect_tunnel(1, 42, 32'h999999);
+      v.expect_inner_ethernet(50, MAC_C);
+      v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd6);
+      v.set(INNER_L4_TYPE, 1);
+      v.set(INNER_L4_OFFSET, PARSE_DEPTH);
+      send_placed(b, 5'd22, v, 300);
     endfunction
 
     // one of the workload's packet kinds, with random fields, headers within 64 bytes
@@ -2243,6 +2483,7 @@ module iprs_tb;
       packet b;
       header_vector v;
       int lengths [6] = '{1500, 1518, 2000, 4096, 1501, 9000};
+      int length;
       for (int stream_index = 0; stream_index < 6; stream_index++) begin
         for (int i = 0; i < 5; i++) begin
           if (random_chance(50)) begin
@@ -2254,8 +2495,11 @@ module iprs_tb;
             b.add_random_headers();
             v = null;
           end
-          send(b, 5'(random_range(0, 30)), v, (stream_index == 5 && i > 0) ? 1500 : lengths[(stream_index + i) % 6]
-               + random_range(0, 7));
+          length = lengths[(stream_index + i) % 6] + random_range(0, 7);
+          if (stream_index == 5 && i > 0) begin
+            length = 1500;
+          end
+          send(b, 5'(random_range(0, 30)), v, length);
           if (random_chance(30)) begin
             stream.idle(1);
           end
@@ -2389,7 +2633,7 @@ module iprs_tb;
       send(b, 5'd3, null, 40, 0, 12);
       stream.idle(1);
 
-      // gap after the start word: the packet ends with it (112 bytes from region 2)
+      // gap after a start in region 4: the packet ends with the start word, 96 bytes, inside the extension header
       b = new();
       b.add_macs(MAC_A, MAC_B);
       b.put16(16'h86dd);
@@ -2399,14 +2643,12 @@ module iprs_tb;
       v = new();
       v.set(TRUNCATED_END, 1);
       v.expect_ethernet(MAC_A, MAC_B, 16'h86dd);
-      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd6, 8'h00, 8'd64);
+      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd0, 8'h00, 8'd64);
       v.set(EXTENSION_COUNT, 1);
       v.set(EXTENSION0_OFFSET, 54);
-      v.set(L4_TYPE, 1);
-      v.set(L4_OFFSET, 110);
       stream.flush();
       first = stream.words.size();
-      send(b, 5'd4, v, 400, 0, 2);
+      send(b, 5'd4, v, 400, 0, 4);
       stream.flush();
       stream.words.insert(first + 1, stream.blank_word(1, 0));
 
@@ -2459,6 +2701,47 @@ module iprs_tb;
       send(b, 5'd8, v, 100, 0, 15);
       stream.flush();
       stream.words.insert(first + 1, stream.blank_word(1, 0));
+
+      // gap after a start in region 14: the mpls label is cut and counted
+      b = new();
+      b.add_macs(MAC_B, MAC_C);
+      b.put16(16'h8847);
+      b.add_label(20'h0dcba, 1);
+      v = new();
+      v.set(TRUNCATED_END, 1);
+      v.set(MPLS_COUNT, 1);
+      v.expect_ethernet(MAC_B, MAC_C, 16'h8847);
+      first = stream.words.size();
+      send(b, 5'd11, v, 100, 0, 14);
+      stream.flush();
+      stream.words.insert(first + 1, stream.blank_word(1, 0));
+
+      // a 20-byte packet: both tags are counted, the ethernet header is cut
+      b = new();
+      b.add_macs(MAC_C, MAC_D);
+      b.add_tag(16'h88a8, 16'h0321);
+      b.add_tag(16'h8100, 16'h0654);
+      b.put16(16'h0800);
+      v = new();
+      v.set(TRUNCATED_END, 1);
+      v.set(VLAN_COUNT, 2);
+      stream.align(0);
+      send(b, 5'd12, v, 20);
+      send_tagged(16'h8100, 5'd12, 1);
+      stream.idle(1);
+
+      // a 16-byte packet: the tpid value just past its end is not read as a second tag
+      b = new();
+      b.add_macs(MAC_C, MAC_D);
+      b.add_tag(16'h8100, 16'h0777);
+      v = new();
+      v.set(TRUNCATED_END, 1);
+      v.set(VLAN_COUNT, 1);
+      stream.align(0);
+      send(b, 5'd13, v, 16);
+      stream.current.data[8 * 16 +: 16] = 16'ha888;
+      send_tagged(16'h8100, 5'd13, 1);
+      stream.idle(1);
 
       // end without a start, alone and below a start
       word = stream.blank_word(1, 1);
@@ -2579,6 +2862,9 @@ module iprs_tb;
     model_valid_seen[0] = 0;
     model_valid_seen[1] = 0;
     model_valid_seen[2] = 0;
+    held_mismatch[0] = 0;
+    held_mismatch[1] = 0;
+    held_mismatch[2] = 0;
 
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.909;
@@ -2592,7 +2878,7 @@ module iprs_tb;
     random_seed(seed);
     stream = new();
     cases = new();
-    model = new();
+    model = new(PARSE_DEPTH);
 
     // stimulus
     stream.reset(RESET_CYCLES);
