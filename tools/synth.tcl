@@ -67,7 +67,8 @@ foreach instance [get_cells -hierarchical * -filter "is_hierarchical == true"] {
     dict set unit_of [string map {/ .} [get_full_name $instance]] [get_property $instance ref_name]
 }
 
-synthesize
+# The stages only guide the equivalence check; the netlist is the same without them.
+synthesize -stages $out/stages
 
 # reports
 report_results > $out/results.txt
@@ -76,6 +77,9 @@ report_checks -path_count 20 > $out/paths.txt
 report_cell_usage > $out/cell_usage.txt
 write_register_record -flat $out/registers.tsv
 write_netlist -flat -paths $out/iprs.v
+
+# equivalence reference
+write_reference -findings $out/reference.findings $out/reference.v
 
 # cells by unit
 set area_of {}

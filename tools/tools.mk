@@ -7,3 +7,5 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(RTL_LIST) -platform $(PLATFOR
 
 # layout: one Tcl script of flow/ a stage
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash
+
+include tools/eqcheck.mk
