@@ -47,7 +47,8 @@ does not depend on traffic, configuration or packet length.
 
 While ``pd_valid`` is low, ``pd_data`` holds the last valid word, and ``pd_sop``, ``pd_eop``, ``pd_eop_byte``
 and ``pd_err`` are zero. While ``hv0_valid`` or ``hv1_valid`` is low, the matching ``hv*_data`` holds its last
-vector. ``scan_out`` is zero in the functional mode until the chains are stitched.
+vector. ``scan_out`` is tied low in the RTL. In the layout each bit is the output of the last flip-flop
+of its chain, so in the functional mode it follows that flip-flop and carries no meaning.
 
 Where requests meet
 -------------------

@@ -349,10 +349,6 @@ module iprs_tb;
     int found;
     pd_word_t word;
     int latency;
-    if (scan_out !== 32'd0) begin
-      mismatch($sformatf("scan_out is %h, not zero", scan_out));
-    end
-
     // a vector exactly for each start of the delayed word
     if (hv0_valid !== (pd_valid && (pd_sop[7:0] != 0))) begin
       mismatch($sformatf("hv0_valid %b with pd_valid %b and pd_sop %h", hv0_valid, pd_valid, pd_sop));
