@@ -1,5 +1,6 @@
+.DEFAULT_GOAL := all
 THREADS ?= 8
-PARSE_DEPTH ?= 112
+PARSE_DEPTH ?= 96
 RTL_LIST ?= rtl/files.f
 
 BUILD := build/iprs
@@ -129,3 +130,18 @@ check-layout-fails: $(BUILD)/place/iprs.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+
+# what CI runs at every landing: the sources, the flow through placement and the checks on it
+SIGNOFF ?= signoff
+
+ci:
+	$(SIGNOFF) run signoff/iprs.toml --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) equivalence equivalence-fails
+	$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def
+	$(MAKE) check-layout check-layout-fails check-vt check-vt-fails check-grid check-grid-fails
+	$(MAKE) check-count check-count-fails check-insertion-fails
+
+.PHONY: ci
