@@ -20,7 +20,7 @@ RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.f $(dir $(RTL_LIST))*.sv
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(STAMPS)/platform.sum
 
-.PHONY: all platform synth floorplan swap global stitch place clean check-layout check-layout-fails FORCE
+.PHONY: all platform synth floorplan swap global stitch place cts route final gds clean check-layout check-layout-fails FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,6 +110,57 @@ $(BUILD)/place/iprs.odb: $(STAMPS)/place.sum
 
 place: $(BUILD)/place/iprs.odb
 
+# clock tree and repair against it
+$(STAMPS)/cts.sum: $(BUILD)/place/iprs.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/place/iprs.odb flow/cts.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/cts/iprs.odb: $(STAMPS)/cts.sum
+	$(call run,cts,$(LAYOUT_RUN) flow/cts.tcl)
+
+cts: $(BUILD)/cts/iprs.odb
+
+# global route and repair on the routes
+$(STAMPS)/global_route.sum: $(BUILD)/cts/iprs.odb flow/global_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/cts/iprs.odb flow/global_route.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/global_route/iprs.odb: $(STAMPS)/global_route.sum
+	$(call run,global_route,$(LAYOUT_RUN) flow/global_route.tcl)
+
+# detailed route, and hold repair on its extracted wires
+EXTRACTION_RULES := $(INSTALLED_PLATFORM)/rcx_patterns.rules
+export IPRS_EXTRACTION_RULES := $(EXTRACTION_RULES)
+
+$(STAMPS)/detail_route.sum: $(BUILD)/global_route/iprs.odb flow/detail_route.tcl $(EXTRACTION_RULES) $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/global_route/iprs.odb flow/detail_route.tcl $(EXTRACTION_RULES) $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/route/iprs.odb: $(STAMPS)/detail_route.sum
+	$(call run,detail_route,$(LAYOUT_RUN) flow/detail_route.tcl)
+
+route: $(BUILD)/route/iprs.odb
+
+# antennas, filler cells, supplies, extracted timing and the final views
+
+$(STAMPS)/final.sum: $(BUILD)/route/iprs.odb flow/finish.tcl $(EXTRACTION_RULES) $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/route/iprs.odb flow/finish.tcl $(EXTRACTION_RULES) $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/final/iprs.odb: $(STAMPS)/final.sum
+	$(call run,final,$(LAYOUT_RUN) flow/finish.tcl)
+
+final: $(BUILD)/final/iprs.odb
+
+# GDS merge of the final layout with the cell layouts
+PYTHON_EXE ?= python3
+GDS_RUN = $(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/iprs.def --platform $(PLATFORM_DIR) \
+          --technology $(INSTALLED_PLATFORM)/KLayout/asap7.lyt --out $(BUILD)/final/iprs.gds
+
+$(STAMPS)/gds.sum: $(BUILD)/final/iprs.odb flow/gds.py $(STAMPS)/platform.sum FORCE
+	$(call stamp,$(BUILD)/final/iprs.def flow/gds.py $(STAMPS)/platform.sum,$(INSTALLED_PLATFORM))
+
+$(BUILD)/final/iprs.gds: $(STAMPS)/gds.sum
+	$(call run,gds,$(GDS_RUN))
+
+gds: $(BUILD)/final/iprs.gds
+
 # floorplan and scan check of the placed layout
 check-layout: $(BUILD)/place/iprs.odb
 	CHECK_LAYOUT=$(BUILD)/place/iprs.odb $(LAYOUT_RUN) scripts/check_layout.tcl
@@ -145,3 +196,5 @@ ci:
 	$(MAKE) check-count check-count-fails check-insertion-fails
 
 .PHONY: ci
+
+include scripts/scan.mk

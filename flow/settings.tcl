@@ -65,3 +65,40 @@ set scan_chains 32
 set setup_margin 0.0
 set slew_margin 10
 set capacitance_margin 10
+
+# clock tree
+# Estimates take clock wires at the resistance of M5, the middle of the leaf layers, in place of the
+# platform's higher figure.
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+# SLVT clock cells keep the insertion under its limit at the slow corner with the late derate.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_trunk_spacing {M6:M7 *2}
+
+# SRAM clock
+# The first guess of a tap's delay is its buffer and the wire to it, later tries learn the wire.
+set sram_clock_advance 50
+set sram_tap_buffer BUFx12f_ASAP7_75t_SL
+set sram_tap_delay 25
+set sram_tap_delay_per_um 0.6
+set sram_tap_tries 24
+set sram_tap_tolerance 6
+
+# repair after the tree
+# Hold repair may use the kit's delay cells, which the general list bars with the other xp sizes.
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# global route
+set macro_pin_layer M4
+set routing_adjustments {M2 0.4 M3 0.2 M4-M5 0.1 M6-M7 0.0}
+set congestion_iterations 100
+
+# finish
+# The filler beside a cell takes that cell's threshold implant, so each flavour has its own.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules [expr {[info exists ::env(IPRS_EXTRACTION_RULES)] ? $::env(IPRS_EXTRACTION_RULES) :
+                            "/opt/orfs/flow/platforms/asap7/rcx_patterns.rules"}]
