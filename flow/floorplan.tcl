@@ -266,6 +266,7 @@ foreach net {VDD VSS} offset [list [expr {$bump_pitch / 2}] $bump_pitch] {
 }
 file mkdir $build/floorplan
 set channel_file [open $build/floorplan/sources.toml w]
+puts $channel_file {# bump feed points, written by flow/floorplan.tcl}
 puts $channel_file {[power.sources]}
 dict for {net points} $sources {
     puts $channel_file "$net = \[\n  [join $points ",\n  "],\n\]"
