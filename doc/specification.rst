@@ -442,8 +442,9 @@ pins                                                  count  edge               
 ====================================================  =====  =================  ==============================
 
 The block uses M1 to M7 and the vias between them. The product has no M8, M9, V7 or V8, and the GDS holds no
-shape on them. The layout is made on the installed kit's technology with those four layers removed and
-nothing else changed, so the kit's DRC and LVS decks apply as they stand.
+shape on them. The layout is made on the installed kit's technology with those four layers removed,
+together with V9 and the pad layer that stand on M9, and nothing else changed, so the kit's DRC and LVS
+decks apply as they stand.
 
 Power grid
 ----------

@@ -9,7 +9,8 @@ if {$platform eq "" || $output eq ""} {
     exit 2
 }
 
-set dropped {M8 M9 V7 V8}
+# V9 and the pad layer stand on M9 and go with it.
+set dropped {M8 M9 V7 V8 V9 Pad}
 
 proc read_text {path} {
     if {[string match *.gz $path]} {
