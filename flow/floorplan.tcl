@@ -45,6 +45,51 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/make_tracks.tcl
 
+# SRAM pins on the M4 tracks
+# The SRAM pins are M4 bars at the M4 pitch, so a macro whose y puts them on the tracks has all of
+# them there. The top row is flush with the core's north edge, so the core takes the nearest row
+# count that brings that edge onto such a y, and the outline is made again if it moved.
+set macro_master [[lindex $macros 0] getMaster]
+set pin_layer [[ord::get_db_tech] findLayer $macro_pin_layer]
+set track_ys [[$block findTrackGrid $pin_layer] getGridY]
+set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+set pin_offsets {}
+foreach mterm [$macro_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $pin_layer} continue
+            dict set pin_offsets [expr {([$box yMin] + [$box yMax]) / 2 % $track_pitch}] 1
+        }
+    }
+}
+if {[dict size $pin_offsets] != 1} {
+    error "floorplan: the SRAM pins lie on [dict size $pin_offsets] different $macro_pin_layer grids"
+}
+set macro_residue [expr {([lindex $track_ys 0] - [lindex [dict keys $pin_offsets] 0]) % $track_pitch}]
+set row_dbu [ord::microns_to_dbu $row_height]
+set margin_dbu [ord::microns_to_dbu $core_margin]
+set rows [expr {round($core_height / $row_height)}]
+for {set step 0} {$step < 2 * $track_pitch} {incr step} {
+    set candidate [expr {$rows + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+    if {($margin_dbu + $candidate * $row_dbu - [$macro_master getHeight] - $macro_residue) % $track_pitch == 0} break
+}
+if {$step == 2 * $track_pitch} {
+    error "floorplan: no row count puts the SRAM pins on the $macro_pin_layer tracks"
+}
+if {$candidate != $rows} {
+    set core_height [expr {$row_height * $candidate}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    foreach grid [$block getTrackGrids] {
+        odb::dbTrackGrid_destroy $grid
+    }
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    source $platform/make_tracks.tcl
+    puts [format "floorplan: core height %.2f um, %+d rows for the SRAM pins" $core_height [expr {$candidate - $rows}]]
+}
+
 # The area that set the outline stays with the design, for the layout check.
 odb::dbDoubleProperty_create [ord::get_db_block] floorplan_area [expr {$cell_area + $macro_area}]
 
@@ -61,7 +106,6 @@ if {[dict size $pairs] != 4 || [lsort -unique [lmap {name members} $pairs {lleng
 }
 
 # channel from the tracks that its nets need
-set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / 1e3}]
 set macro_height [expr {[$macro_master getHeight] / 1e3}]
 set tracks_per_um 0.0
@@ -69,26 +113,94 @@ foreach pitch $channel_pitches {
     set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
 }
 set channel [expr {$site_width * ceil($channel_nets / ($channel_track_share * $tracks_per_um) / $site_width)}]
-set band_width [expr {4 * $macro_width + 2 * $channel}]
-set east_strip [expr {$core_width - $band_width}]
-puts [format "floorplan: channel %.2f um, band %.2f um, east strip %.2f um" $channel $band_width $east_strip]
+
+# keep-out edges between the straps
+# pdngen stops the rails and the M6 straps at a keep-out edge. Where that edge lies under a strap of
+# the other layer, a clipped via lands beside the whole one of the rail and their cuts overlap. Every
+# keep-out edge that faces rows therefore stays strap_clearance clear of the straps that cross it.
+proc clear_of_straps {edge origin pitch offsets width} {
+    global strap_clearance
+    foreach offset $offsets {
+        set centre [expr {$origin + $offset + $pitch * round(($edge - $origin - $offset) / $pitch)}]
+        if {abs($edge - $centre) < $width / 2 + $strap_clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clear_of_vertical_straps {edge} {
+    global core_margin strap_pitch vertical_strap_width
+    return [clear_of_straps $edge $core_margin $strap_pitch [list [expr {$strap_pitch / 4}] [expr {3 * $strap_pitch / 4}]] \
+                $vertical_strap_width]
+}
+
+proc clear_of_horizontal_straps {edge} {
+    global core_margin strap_pitch horizontal_strap_offset horizontal_strap_spacing horizontal_strap_width
+    return [clear_of_straps $edge $core_margin $strap_pitch \
+                [list $horizontal_strap_offset [expr {$horizontal_strap_offset + $horizontal_strap_spacing}]] \
+                $horizontal_strap_width]
+}
+
+# band rows
+# The top row is flush with the north edge. The bottom row stands two keep-outs lower, more if its
+# south keep-out edge needs it, in whole M4 pitches so that its pins stay on the tracks.
+set core_left $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set top_y [expr {$core_top - $macro_height}]
+set row_gap [expr {2 * $macro_halo}]
+set track_step [ord::dbu_to_microns $track_pitch]
+while {![clear_of_horizontal_straps [expr {$top_y - $macro_height - $row_gap - $macro_halo}]]} {
+    set row_gap [expr {$row_gap + $track_step}]
+}
+if {[ord::microns_to_dbu $row_gap] % $track_pitch} {
+    error "floorplan: a row gap of $row_gap um is no whole number of $macro_pin_layer pitches"
+}
+set band_bottom [expr {$top_y - $macro_height - $row_gap}]
+
+# band columns
+# Each pair faces its channel, and the east macro of the first pair backs onto the west macro of the
+# second. A macro moves east by whole sites from its first place until its keep-out edges that face
+# rows clear the M7 straps, and never so far that rows open beside the edge behind it.
+set west_x {}
+set east_x {}
+set x $core_left
+set start $x
+foreach column {0 1} {
+    while {![clear_of_vertical_straps [expr {$x + $macro_width + $macro_halo}]]} {
+        set x [expr {$x + $site_width}]
+    }
+    if {$x - $start > ($column ? 2 : 1) * $macro_halo} {
+        error "floorplan: the west macro of column $column moved [format %.3f [expr {$x - $start}]] um"
+    }
+    lappend west_x $x
+    set x [expr {$x + $macro_width + $channel}]
+    while {![clear_of_vertical_straps [expr {$x - $macro_halo}]] ||
+           ($column && ![clear_of_vertical_straps [expr {$x + $macro_width + $macro_halo}]])} {
+        set x [expr {$x + $site_width}]
+    }
+    lappend east_x $x
+    set x [expr {$x + $macro_width}]
+    set start $x
+}
+set east_strip [expr {$core_left + $core_width - $x}]
+puts [format "floorplan: channels %.2f and %.2f um, row gap %.2f um, east strip %.2f um" \
+          [expr {[lindex $east_x 0] - [lindex $west_x 0] - $macro_width}] \
+          [expr {[lindex $east_x 1] - [lindex $west_x 1] - $macro_width}] $row_gap $east_strip]
 if {$east_strip < 10.0} {
     error "floorplan: the macro band leaves no east strip"
 }
 
-# macro band along the north edge
-set core_left $core_margin
-set core_top [expr {$core_margin + $core_height}]
-set band_bottom [expr {$core_top - 2 * $macro_height}]
 set index 0
 foreach {name members} [lsort -stride 2 -index 0 $pairs] {
     set row [expr {$index / 2}]
     set column [expr {$index % 2}]
-    set x [expr {$core_left + $column * (2 * $macro_width + $channel)}]
-    set y [expr {$core_top - ($row + 1) * $macro_height}]
+    set y [expr {$row ? $band_bottom : $top_y}]
     lassign $members west east
-    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-    place_macro -macro_name [$east getName] -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0 -exact
+    foreach inst [list $west $east] x [list [lindex $west_x $column] [lindex $east_x $column]] orientation {MY R0} {
+        place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] \
+            -orientation $orientation -exact
+    }
     incr index
 }
 
@@ -110,6 +222,13 @@ foreach inst $macros {
         }
     }
     lappend boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {($pin_y - [lindex $track_ys 0]) % $track_pitch} {
+            error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] lies off the $macro_pin_layer tracks"
+        }
+    }
 }
 
 # pins
@@ -164,9 +283,48 @@ set pitch_hv1 [spread_pins $hv1 right $corner_keepout [expr {$middle - $corner_k
 set pitch_pd [spread_pins $pd top $corner_keepout [expr {$die_width - $corner_keepout}] $pin_north_layer]
 puts "floorplan: pin pitch agg $pitch_agg um, hv0 $pitch_hv0 um, hv1 $pitch_hv1 um, pd $pitch_pd um"
 
+# channel mouths
+# The packet data pins spread over the whole north edge, but their port buffers can only stand in
+# the channels and the east strip, and were legalized into the top corners there. The wires to the
+# pins above a macro then all ran along the north edge from those corners, which overflowed. A
+# placement blockage across the top of each channel and of the east strip holds the buffers low
+# enough for the wires to fan out over the macro on M6: as deep as the M6 tracks that one macro's
+# width of pins needs, with the straps at their limit. It is a hard blockage, because the buffers
+# come after global placement and only the legalizer places them, and the rows under it get no taps.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $strap_layer_horizontal]]
+set m6_ys [$m6_grid getGridY]
+set m6_tracks_per_um [expr {1e3 / ([lindex $m6_ys 1] - [lindex $m6_ys 0])}]
+set mouth_depth [expr {$macro_width / $pitch_pd / ($m6_tracks_per_um * (1 - $strap_share_limit))}]
+set mouth_depth [expr {$row_height * ceil($mouth_depth / $row_height)}]
+set mouths {}
+foreach west $west_x east $east_x {
+    lappend mouths [expr {$west + $macro_width}] $east
+}
+lappend mouths [expr {[lindex $east_x end] + $macro_width}] [expr {$core_left + $core_width}]
+foreach {low high} $mouths {
+    create_blockage -region [list [format %.3f $low] [format %.3f [expr {$core_top - $mouth_depth}]] [format %.3f $high] [format %.3f $core_top]]
+}
+puts [format "floorplan: blockages %.2f um deep across %d channel mouths" $mouth_depth [expr {[llength $mouths] / 2}]]
+
 # taps, rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The rows under the mouth blockages never hold a cell, so their taps go.
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed taps removed under the mouth blockages"
 
 # power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -197,6 +355,63 @@ pdngen
 check_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -dont_require_terminals -error_file $reports/floorplan.grid_$net.txt
+}
+
+# keep-out edges against the straps as built
+# An edge faces rows where the core just beyond it lies outside every keep-out.
+set halo [ord::microns_to_dbu $macro_halo]
+set clearance [ord::microns_to_dbu $strap_clearance]
+set core [$block getCoreArea]
+set keepouts {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq $strap_layer_vertical && [$box dy] >= [ord::microns_to_dbu $strap_pitch]} {
+                lappend straps [list 1 [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            } elseif {$layer eq $strap_layer_horizontal && [$box dx] >= [ord::microns_to_dbu $strap_pitch]} {
+                lappend straps [list 0 [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set crossed 0
+foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    foreach {vertical position low high outward} [list 1 $x0 $y0 $y1 -1 1 $x1 $y0 $y1 1 0 $y0 $x0 $x1 -1 0 $y1 $x0 $x1 1] {
+        set beyond [expr {$position + $outward}]
+        set along [expr {($low + $high) / 2}]
+        lassign [expr {$vertical ? [list $beyond $along] : [list $along $beyond]}] probe_x probe_y
+        if {$probe_x <= [$core xMin] || $probe_x >= [$core xMax] || $probe_y <= [$core yMin] || $probe_y >= [$core yMax]} continue
+        set covered 0
+        foreach other $keepouts {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$probe_x > $ox0 && $probe_x < $ox1 && $probe_y > $oy0 && $probe_y < $oy1} {
+                set covered 1
+            }
+        }
+        if {$covered} continue
+        foreach strap $straps {
+            lassign $strap strap_vertical strap_low strap_high span_low span_high
+            if {$strap_vertical != $vertical || $span_high <= $low || $span_low >= $high} continue
+            if {$position > $strap_low - $clearance && $position < $strap_high + $clearance} {
+                puts [format "floorplan: keep-out edge at %.3f um lies within %.3f um of a strap at %.3f to %.3f um" \
+                          [ord::dbu_to_microns $position] $strap_clearance \
+                          [ord::dbu_to_microns $strap_low] [ord::dbu_to_microns $strap_high]]
+                incr crossed
+            }
+        }
+    }
+}
+if {$crossed} {
+    error "floorplan: $crossed keep-out edges lie under or beside a strap"
 }
 
 # strap share of the M6 and M7 tracks

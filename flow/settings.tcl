@@ -26,6 +26,7 @@ set channel_nets 523
 set channel_track_share 0.5
 set channel_pitches {0.036 0.048}
 set macro_halo 1.08
+set macro_pin_layer M4
 
 # pins
 set pin_layer_horizontal M4
@@ -49,6 +50,7 @@ set horizontal_strap_offset 0.54
 set horizontal_strap_spacing 2.97
 set strap_share_limit 0.30
 set cut_pitch {0.34 0.08}
+set strap_clearance 0.3
 set bump_pitch 50.0
 set bump_pad 16.0
 
@@ -60,6 +62,8 @@ set routing_adjustment 0.25
 
 # scan
 set scan_chains 32
+set scan_clock_bands 4
+set scan_pin_spacing 0.48
 
 # repair
 set setup_margin 0.0
@@ -92,7 +96,6 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # global route
-set macro_pin_layer M4
 set routing_adjustments {M2 0.4 M3 0.2 M4-M5 0.1 M6-M7 0.0}
 set congestion_iterations 100
 
