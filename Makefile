@@ -194,7 +194,19 @@ ci:
 	$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def
 	$(MAKE) check-layout check-layout-fails check-vt check-vt-fails check-grid check-grid-fails
 	$(MAKE) check-count check-count-fails check-insertion-fails
+	$(MAKE) scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 
 .PHONY: ci
 
 include scripts/scan.mk
+
+# the whole sign-off of the level from the sources: the command, then the project's own checks on the
+# final layout
+signoff: gds
+	$(SIGNOFF) run signoff/iprs.toml
+	$(MAKE) check-layout check-vt check-grid check-gds check-count CHECKED_LAYOUT=$(BUILD)/final/iprs.odb
+	$(MAKE) check-insertion CLOCK_TREE_LAYOUT=$(BUILD)/final/iprs.odb
+	$(MAKE) scan-shift SCAN_STAGE=final
+	$(MAKE) reset-xcheck
+
+.PHONY: signoff
