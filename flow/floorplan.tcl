@@ -115,7 +115,7 @@ foreach pitch $channel_pitches {
 set channel [expr {$site_width * ceil($channel_nets / ($channel_track_share * $tracks_per_um) / $site_width)}]
 
 # keep-out edges between the straps
-# pdngen stops the rails and the M6 straps at a keep-out edge. Where that edge lies under a strap of
+# pdngen stops the rails at a keep-out edge. Where that edge lies under a strap of
 # the other layer, a clipped via lands beside the whole one of the rail and their cuts overlap. Every
 # keep-out edge that faces rows therefore stays strap_clearance clear of the straps that cross it.
 proc clear_of_straps {edge origin pitch offsets width} {
@@ -283,48 +283,9 @@ set pitch_hv1 [spread_pins $hv1 right $corner_keepout [expr {$middle - $corner_k
 set pitch_pd [spread_pins $pd top $corner_keepout [expr {$die_width - $corner_keepout}] $pin_north_layer]
 puts "floorplan: pin pitch agg $pitch_agg um, hv0 $pitch_hv0 um, hv1 $pitch_hv1 um, pd $pitch_pd um"
 
-# channel mouths
-# The packet data pins spread over the whole north edge, but their port buffers can only stand in
-# the channels and the east strip, and were legalized into the top corners there. The wires to the
-# pins above a macro then all ran along the north edge from those corners, which overflowed. A
-# placement blockage across the top of each channel and of the east strip holds the buffers low
-# enough for the wires to fan out over the macro on M6: as deep as the M6 tracks that one macro's
-# width of pins needs, with the straps at their limit. It is a hard blockage, because the buffers
-# come after global placement and only the legalizer places them, and the rows under it get no taps.
-set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $strap_layer_horizontal]]
-set m6_ys [$m6_grid getGridY]
-set m6_tracks_per_um [expr {1e3 / ([lindex $m6_ys 1] - [lindex $m6_ys 0])}]
-set mouth_depth [expr {$macro_width / $pitch_pd / ($m6_tracks_per_um * (1 - $strap_share_limit))}]
-set mouth_depth [expr {$row_height * ceil($mouth_depth / $row_height)}]
-set mouths {}
-foreach west $west_x east $east_x {
-    lappend mouths [expr {$west + $macro_width}] $east
-}
-lappend mouths [expr {[lindex $east_x end] + $macro_width}] [expr {$core_left + $core_width}]
-foreach {low high} $mouths {
-    create_blockage -region [list [format %.3f $low] [format %.3f [expr {$core_top - $mouth_depth}]] [format %.3f $high] [format %.3f $core_top]]
-}
-puts [format "floorplan: blockages %.2f um deep across %d channel mouths" $mouth_depth [expr {[llength $mouths] / 2}]]
-
 # taps, rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The rows under the mouth blockages never hold a cell, so their taps go.
-set removed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_master} continue
-    set box [$inst getBBox]
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-            odb::dbInst_destroy $inst
-            incr removed
-            break
-        }
-    }
-}
-puts "floorplan: $removed taps removed under the mouth blockages"
 
 # power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -347,8 +308,14 @@ add_pdn_stripe -grid upper -layer $strap_layer_horizontal -width $horizontal_str
     -spacing [expr {$horizontal_strap_spacing - $horizontal_strap_width}] \
     -offset $horizontal_strap_offset
 add_pdn_connect -grid upper -layers [list $strap_layer_horizontal $strap_layer_vertical] -cut_pitch $cut_pitch
+pdngen
 
-# The SRAM supply pins are M4 bars; via stacks join them to the M7 straps above.
+# The SRAM supply pins are M4 bars; via stacks join them to the M7 straps above. They are added in a
+# second pass over the finished straps, because a macro grid stops the M6 straps at its halo, and the
+# SRAM band then hangs on the M7 straps alone, which left 222 mV of drop over it.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name straps -existing
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
 add_pdn_connect -grid sram -layers [list M4 $strap_layer_vertical] -cut_pitch $cut_pitch
 pdngen
@@ -457,19 +424,20 @@ set sources {}
 set core_right [expr {$core_margin + $core_width}]
 foreach net {VDD VSS} offset [list [expr {$bump_pitch / 2}] $bump_pitch] {
     set points {}
-    set strap_centres {}
+    set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer_vertical} continue
-            lappend strap_centres [expr {([$box xMin] + [$box xMax]) / 2e3}]
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
         }
     }
-    set strap_centres [lsort -real -unique $strap_centres]
+    # A point counts only where a strap of the net runs under it.
     for {set y [expr {$core_bottom + $offset}]} {$y <= $core_top - $bump_pad / 2} {set y [expr {$y + $bump_pitch}]} {
         for {set x [expr {$core_left + $offset}]} {$x <= $core_right - $bump_pad / 2} {set x [expr {$x + $bump_pitch}]} {
-            foreach strap $strap_centres {
-                if {abs($strap - $x) <= $bump_pad / 2} {
-                    lappend points [format {["%s", %.3f, %.3f]} $strap_layer_vertical $strap $y]
+            foreach strap [lsort -real -index 0 $straps] {
+                lassign $strap centre low high
+                if {abs($centre - $x) <= $bump_pad / 2 && $y >= $low && $y <= $high} {
+                    lappend points [format {["%s", %.3f, %.3f]} $strap_layer_vertical $centre $y]
                 }
             }
         }
