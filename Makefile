@@ -188,7 +188,7 @@ include scripts/checks.mk
 SIGNOFF ?= signoff
 
 ci:
-	$(SIGNOFF) run signoff/iprs.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/iprs.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equivalence equivalence-fails
 	$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def
@@ -210,3 +210,9 @@ signoff: gds
 	$(MAKE) reset-xcheck
 
 .PHONY: signoff
+
+# the README's layout picture, from the final GDS
+picture: $(BUILD)/final/iprs.gds
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/iprs.gds doc/layout.png
+
+.PHONY: picture
