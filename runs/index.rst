@@ -1,13 +1,16 @@
 Runs
 ====
 
-Each run that decided something, with its record. Timing is the worst setup slack at SS (0.63 V, 100 C),
-with ideal clocks before the clock tree. Hold, overflow and DRC are given from the stages that measure
-them.
+Each run that decided something, with its record. WNS is the worst setup slack at SS (0.63 V, 100 C):
+with ideal clocks up to placement, with extracted wires from run 3 on (run 3 from sign-off, run 4 from
+the flow). Hold is the worst hold slack at FF, overflow the global-route overflow against the adjusted
+capacity, DRC the router's violations, and area the design area that the flow reports.
 
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DRC    instances    area (um2)  record
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 1      88277c2   detailed placement   +34.0     0           --      --        --     98,994       29,718      r01-trial-netlist.rst
 2      d2535af   detailed placement   +76.4     0           --      --        --     77,438       26,488      r02-shorter-pipeline.rst
+3      c85ea96   sign-off (whole)     +39.4     0           +8.6    71        34     94,005       27,571      r03-first-full-signoff.rst
+4      1e12ad2   GDS                  +30.0     0           +9.7    90        0      91,884       27,530      r04-clean-routing.rst
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
