@@ -23,24 +23,27 @@ findings are DR-10 to DR-12.
        would need about 118 ps from launch at FF, so two to five hold buffers each, and the read path
        would lose 60 ps.
      - The SRAM clock pins are clocked about 50 ps early, paid from write-path setup slack.
-     - Routed run: hold at FF on every macro input with the hold-buffer count on those nets, and read-path
-       setup at SS. Not yet run (the layout stops at placement).
+     - Run 3 (routed, sign-off): hold met at FF on every path, macro inputs included (worst hold +8.6 ps),
+       0 hold buffers on the SRAM input nets, read paths inside the +39.4 ps setup slack at SS, SRAM clock
+       pins 45 to 55 ps ahead of the registers at SS.
    * - DR-2
      - serious
      - A window carried through 14 edges gives 27,000 to 33,000 flip-flops, and the cells overfill a
        200 x 260 um outline at 46%.
      - Parallel candidate decoding, one realignment per layer, L = 12, about 24,000 flip-flops, outline
        fixed at freeze from the measured area.
-     - First synthesis: flip-flop and cell counts by unit at ``PARSE_DEPTH`` 96, 112 and 128, recorded in
-       runs/. Not yet run.
+     - Run 1: flip-flop and cell counts by unit at ``PARSE_DEPTH`` 96, 112 and 128. Run 2: the counts after
+       the shorter pipeline. Both are recorded in runs/.
    * - DR-3
      - serious
      - With valid bits inside the clock-gated groups, a stage keeps its valid word after an idle cycle, the
        vectors repeat, and the synchronous reset cannot clear a gated valid bit.
      - Valid bits, counters, configuration and every flip-flop with a reset are clocked every cycle. Gates
        hold only payload flip-flops, enabled by the valid of the stage before.
-     - Bench runs ``test=long`` (long packets with idle cycles, vectors equal starts, each vector's start in
-       that word's half). Gate-level runs from random starts and the four-state check: not yet run.
+     - Bench run ``test=long`` (long packets with idle cycles, vectors equal starts, each vector's start in
+       that word's half). Run 3: the sign-off gate-level runs on the synthesized and final netlists from
+       three random starts and all ones pass, and ``make reset-xcheck`` finds no unknown control output
+       after reset on the synthesized and placed netlists.
    * - DR-4
      - serious
      - A packet shorter than its headers is parsed with the next packet's bytes, and no flag is set.
@@ -74,13 +77,15 @@ findings are DR-10 to DR-12.
        limit.
      - Each bump is a 16 um pad with every strap crossing under it as a feed point. Budget 8 mV straps,
        8 mV vias and rails, 5 mV margin.
-     - Sign-off ``ir`` per rail with the bump feed points as ``power.sources``, and the grid's share of M6
-       and M7 tracks: not yet run (needs the routed layout).
+     - Run 3: sign-off ``ir`` with the bump feed points fails (31.7% on VSS at an SRAM, VDD not analysed).
+       Run 4 keeps the M6 straps whole over the SRAM band, about 65 mV on VSS and 35 mV on VDD by the
+       project's own analysis, still over the limit. ``make check-grid``: M6 17.6%, M7 21.6% of the
+       tracks.
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.
      - ``pd_*`` pins are spread along the whole north edge on M5 over the macros.
-     - Layout check script: pin sides and pitches on the placed run, with no pin overlap.
+     - ``make check-layout`` on every placed run in CI: pin sides, no pin overlap, macro pairs.
    * - DR-10
      - serious
      - The pipeline was shortened from L = 12 to L = 10 after the first synthesis, because edges 9 and 10

@@ -599,3 +599,27 @@ The clock insertion cap also bounds what on-chip variation costs on paths across
 the 5% derates of Timing on 350 ps of clock path on each side of a port, a path between the block and a
 neighbouring flip-flop loses up to 35 ps on top of the setup uncertainty. This is an estimate for a
 neighbour with the same insertion delay.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit d2535af, with ``PARSE_DEPTH`` 96 and latency 11. After freeze an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in runs/.
+
+The outline follows from the measured area of that RTL (run 2 in runs/).
+
+==========================================  ==================================  =================
+item                                        arithmetic                          result
+==========================================  ==================================  =================
+cells after the scan swap                   floorplan report                    12,794 um2
+SRAM macros                                 8 x 33.25 um x 46.8 um              12,449 um2
+total                                       sum of the two                      25,243 um2
+core area at 46% utilization                25,243 um2 / 0.46                   54,876 um2
+core width                                  sqrt(54,876 um2 / 1.3)              205.47 um
+core height                                 1.3 x width, in whole 0.27 um rows  267.03 um
+core height with the macros on M4 tracks    one row less                        266.76 um
+die                                         core plus a 1.08 um margin a side   207.63 x 268.92 um
+==========================================  ==================================  =================
+
+The height is one row below 1.3 times the width, so that the SRAM band, flush with the north edge, puts
+every macro pin on an M4 track. The utilization at the floorplan is then 46.1%.
