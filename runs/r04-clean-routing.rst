@@ -42,6 +42,17 @@ Changes
 * The straps and rails are built first and the SRAM via stacks added over them, so M6 runs whole over the
   SRAM band. Feed points are written only where a strap of the rail runs under the pad.
 
+Sign-off on this layout
+-----------------------
+
+``signoff run --only routing,electrical,ir,grid,placement,macros,slack -j 8`` was started on the final
+layout of this run. Placement (taps included), grid and macros passed; the routing, electrical, ir and
+slack checks had no verdict when the working session ended, so the misses of run 3 stand in the pending
+list. The project's own checks on the final layout passed: insertion delay 295.1 ps at SS and 190.7 ps at
+FF with the port registers within 19.9 ps of the mean, SLVT share 12.5% of 85,760 cells (taps and fill
+aside), M6 17.6% and M7 21.6% of the tracks, no shape on M8, M9, V7 or V8 in the GDS, and the scan shift
+through all 32 chains of the final netlist.
+
 What failed or went unchecked
 -----------------------------
 
@@ -50,4 +61,4 @@ their taps and sign-off's tap rule failed (2.7% of rows beyond 30 um), so they w
 overflow of 90 tracks lies in the window steering below the macro band; the router finishes it with no
 violation. The IR drop is still three times the limit on VSS: the VSS bump array starts 50 um in from the
 core, so the west SRAM column and the east strip are far from a pad. Sign-off checks on this layout are
-in the pending list as run 3 left them, apart from those named in runs/index.rst.
+in the pending list as run 3 left them.
