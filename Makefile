@@ -202,8 +202,12 @@ include scripts/scan.mk
 
 # the whole sign-off of the level from the sources: the command, then the project's own checks on the
 # final layout
+# Four jobs at a time: with all cores, the rtl check's reader was killed for memory beside the mutant
+# proof (run 3).
+SIGNOFF_JOBS ?= 4
+
 signoff: gds
-	$(SIGNOFF) run signoff/iprs.toml
+	$(SIGNOFF) run signoff/iprs.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-layout check-vt check-grid check-gds check-count CHECKED_LAYOUT=$(BUILD)/final/iprs.odb
 	$(MAKE) check-insertion CLOCK_TREE_LAYOUT=$(BUILD)/final/iprs.odb
 	$(MAKE) scan-shift SCAN_STAGE=final
