@@ -6,7 +6,8 @@ ordinary operation, at limits, on errors and on mode changes, and against the bu
 was shown with a failing case, and the plan was changed as stated. The last column names the test or run
 that covers the finding and says whether it has run. The shorter pipeline that followed the first
 synthesis was reviewed the same way, from the requirements, the plan and the specification alone, and its
-findings are DR-10 to DR-12.
+findings are DR-10 to DR-12. A second reading of the plan and the requirements alone gave DR-12 again and
+DR-13 to DR-16; for these the design as it stood was tested first and changed only where a case failed.
 
 .. list-table::
    :header-rows: 1
@@ -107,4 +108,43 @@ findings are DR-10 to DR-12.
      - A delay-line address counter that a reset clears while words are in flight reads those words from
        the wrong addresses, so words accepted before the reset do not drain normally.
      - The counter is cleared only while no accepted word waits between write and read.
-     - Bench run ``test=reset`` (reset in mid-packet with words in flight).
+     - Bench run ``test=reset``: reset in mid-packet with words in flight, and one-cycle resets under full
+       traffic at both counter parities and a two-cycle reset, with every word accepted before the reset
+       checked at its own output cycle. Passes; with the counter cleared at every reset the run fails.
+   * - DR-13
+     - serious
+     - A reset that travels with the data and clears each stage's valid bit clears the closing word, which
+       is made in the first reset cycle, so the buffer writer keeps a packet that never ends.
+     - The travelling reset clears only the slices' start valid bits and the configuration; the valid bits
+       and markers of the packet data and of the delay line are not reset (Reset in the specification).
+     - Bench run ``test=reset``: a packet open at a one-cycle and at a 12-cycle reset, the closing word
+       checked once, at latency 11. Passes; with the word register's valid cleared by the reset it fails.
+   * - DR-14
+     - serious
+     - A non-first IP fragment carries payload after its IP header; parsed as L4, it can report UDP, VXLAN
+       and an inner header chosen by the sender.
+     - A non-zero fragment offset (IPv4, the IPv6 fragment header, inner IPv4) sets the non-first fragment
+       flag and ends the parse after the IP header; inner IPv6 takes no extension header, so a fragment
+       header there is an unsupported next header.
+     - Bench run ``test=protocols``: IPv4 and IPv6 fragments at offset 185 whose payload reads as UDP to
+       the VXLAN port and a whole inner stack, an inner IPv4 fragment, and inner IPv6 with next header 44,
+       in both halves. Passes; with the IPv4 fragment not ending the parse it fails.
+   * - DR-15
+     - serious
+     - "Consecutive valid cycles" can be read as successive valid words with idle cycles between them. A
+       window that took the next valid word after an idle cycle would parse stale or late bytes as headers.
+     - The specification states the rule in clock cycles: no idle cycle inside a packet. If the ingress
+       passes no word in the cycle after a start word, the window takes zero bytes and the packet ends with
+       the start word.
+     - Bench run ``test=violations``: a start in region 15, an idle cycle, then a word that would parse as
+       a tagged IPv4 packet; the vector is truncated at the packet end and holds no byte of the late word.
+       Passes; with an idle cycle taken as a valid next word it fails.
+   * - DR-16
+     - serious
+     - With no minimum reset length, a short reset after power-up or scan lets the arbitrary contents of
+       the stages ahead of the reset leave as valid words and vectors after ``rst_n`` rises.
+     - ``rst_n`` stays low for at least L + 2 = 12 cycles after power-up or scan, with the neighbours in
+       reset as long (Reset in the specification and the interface document).
+     - ``make reset-xcheck``: four-state run of the synthesized and placed netlists with exactly 12 reset
+       cycles. On the placed netlist of run 4 every valid output is known and low from the 12th edge on,
+       and unknown up to the 11th, as the specification derives.

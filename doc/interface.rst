@@ -13,7 +13,8 @@ Ports
 port                 dir   width  edge   meaning
 ===================  ====  =====  =====  ===========================================================
 ``clk``              in    1      west   core clock; the scan clock in shift mode
-``rst_n``            in    1      south  synchronous reset, active low
+``rst_n``            in    1      south  synchronous reset, active low, at least 12 cycles after
+                                         power-up or scan
 ``agg_valid``        in    1      west   the word is valid
 ``agg_data``         in    1024   west   byte b in bits 8b+7 to 8b
 ``agg_sop``          in    16     west   a packet starts at the first byte of region r
@@ -75,6 +76,11 @@ reset in mid-packet                             A closing word (zero data, ``pd_
                                                 the first reset cycle. Words accepted before the reset leave
                                                 normally. Words on the bus while ``rst_n`` is low are not
                                                 accepted.
+reset after power-up or scan shift              ``rst_n`` is low for at least 12 cycles, and the neighbouring
+                                                blocks are held in reset as long. Until the last of those
+                                                cycles the outputs can carry arbitrary words. From the first
+                                                cycle with ``rst_n`` high, ``hv0_valid``, ``hv1_valid`` and
+                                                ``pd_valid`` are low until accepted words arrive.
 reset between packets                           No closing word. Accepted words drain normally.
 first cycle after reset                         The word is accepted if it holds a start, and is parsed with the
                                                 configuration at its reset values.

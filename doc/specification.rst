@@ -37,8 +37,9 @@ Region r holds bytes 8r to 8r+7. Half 0 holds regions 0 to 7 and half 1 regions 
 * ``agg_err[r]`` marks the packet that ends in region r as errored.
 * ``agg_src_port[5h+4:5h]`` gives the source port of the packet that starts in half h.
 
-The aggregator keeps the words of a packet in consecutive cycles with ``agg_valid`` high and sends no packet
-shorter than 64 bytes. A word therefore holds at most one start in each half. Multi-byte fields in packets
+The aggregator keeps the words of a packet in adjacent clock cycles: from the start word to the end word,
+``agg_valid`` is high in every cycle, with no idle cycle inside a packet. It sends no packet shorter than 64
+bytes. A word therefore holds at most one start in each half. Multi-byte fields in packets
 are in network order: the first byte is the most significant.
 
 Slices and the header window
@@ -387,7 +388,10 @@ Reset
 ``rst_n`` is synchronous, active low, and timed like data. The ingress qualifies ``agg_valid`` with the port
 itself, so it accepts nothing while ``rst_n`` is low and accepts the word in the first cycle after ``rst_n``
 rises. The reset then travels down the pipeline behind the data, one register a stage, replicated for
-fan-out, and clears each stage's valid bit. Words accepted before the reset drain and leave normally.
+fan-out. It clears the start valid bits of the slices (window, vector and output registers) and returns the
+configuration to its reset values. It clears neither the valid bits and markers of the packet data after
+the ingress nor those of the delay line, so words accepted before the reset, and the closing word below,
+drain and leave normally.
 
 * If a packet is open at the ingress when ``rst_n`` falls (a start has been accepted without its end), the
   ingress sends one closing word in the first cycle of the reset: zero data, ``pd_eop`` and ``pd_err`` set
@@ -396,6 +400,14 @@ fan-out, and clears each stage's valid bit. Words accepted before the reset drai
 * After reset, the ingress discards words until the first word that holds a start. In that word it clears
   the end markers, end byte indexes and error markers of the regions below the first start.
 * Configuration returns to its reset values when the reset passes the configuration stage.
+* After power-up or scan shift the stages hold arbitrary values, and those ahead of the reset drain as if
+  they had been accepted. ``rst_n`` therefore stays low for at least L + 2 = 12 cycles after power-up or
+  scan, and the neighbouring blocks are held in reset for as long. The output registers can launch
+  arbitrary words at the first L + 1 = 11 edges of the reset, the last being a closing word made from an
+  arbitrary open-packet state in the first reset cycle. From the 12th edge on, ``hv0_valid``,
+  ``hv1_valid`` and ``pd_valid`` stay low until accepted words reach them, and a neighbour that leaves
+  reset with ``rst_n`` first samples the outputs of that edge. In traffic a reset of any length, one cycle
+  included, is allowed, since the words ahead of it were accepted.
 
 Flip-flops that hold only data have no reset.
 

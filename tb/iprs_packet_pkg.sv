@@ -118,10 +118,12 @@ package iprs_packet_pkg;
   // expected header vector, built field by field
   class header_vector;
     logic [1023:0] bits;
+    string name;
 
     function new(logic [4:0] source_port = 0);
       bits = '0;
       bits[4:0] = source_port;
+      name = "";
     endfunction
 
     function void set(field_t field, logic [127:0] value);
@@ -588,6 +590,7 @@ package iprs_packet_pkg;
     logic [15:0] err;
     logic [9:0] src_port;
     int tag [2];
+    string label;
   } bus_word_t;
 
   // packs packets into bus words, one start a half, packet words in consecutive cycles
@@ -617,6 +620,7 @@ package iprs_packet_pkg;
       word.src_port = '0;
       word.tag[0] = -1;
       word.tag[1] = -1;
+      word.label = "";
       word_serial++;
       for (int i = 0; i < 32; i++) begin
         word.data[32 * i +: 32] = {8'hee, 16'(word_serial), 8'(i)};
@@ -646,14 +650,20 @@ package iprs_packet_pkg;
     endfunction
 
     // valid words with starts lie on the bus while rst_n is low; none may be accepted
-    function void reset(int cycles);
+    function bus_word_t reset_word(logic valid, string label = "");
       bus_word_t word;
+      word = blank_word(0, valid);
+      word.sop = 16'h0101;
+      word.eop = 16'h8080;
+      word.label = label;
+      return word;
+    endfunction
+
+    // busy: a valid word in every reset cycle, as under full traffic
+    function void reset(int cycles, bit busy = 0, string label = "");
       flush();
       for (int i = 0; i < cycles; i++) begin
-        word = blank_word(0, i % 2);
-        word.sop = 16'h0101;
-        word.eop = 16'h8080;
-        words.push_back(word);
+        words.push_back(reset_word(busy || i % 2 == 1, label));
       end
     endfunction
 

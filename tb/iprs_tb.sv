@@ -118,6 +118,15 @@ module iprs_tb;
   bit pd_trace[$];
   int vector_trace[$];
 
+  // words that a reset lets drain, each due at its own output cycle
+  pd_word_t pd_pinned [int];
+  string pinned_label [int];
+  bit closing_due [int];
+  int case_failures;
+
+  // gap cases: a byte that only the late word holds, by packet tag
+  logic [7:0] late_byte [int];
+
   // mismatch reporting
   function automatic void mismatch(string text);
     mismatches++;
@@ -127,6 +136,26 @@ module iprs_tb;
     else if (mismatches == DETAIL_LIMIT + 1) begin
       $display("MISMATCH further mismatches are counted, not shown");
     end
+  endfunction
+
+  // a directed case's own check, shown whatever the count
+  function automatic void case_failure(string text);
+    mismatches++;
+    case_failures++;
+    $display("FAIL cycle %0d: %s", edge_count, text);
+  endfunction
+
+  function automatic string differing_fields(logic [1023:0] expected, logic [1023:0] got);
+    string names;
+    field_t field;
+    names = "";
+    for (int i = 0; i < DATA_FIELD_COUNT; i++) begin
+      field = field_t'(i);
+      if (field_value(expected, field) !== field_value(got, field)) begin
+        names = {names, (names == "") ? "" : ", ", field.name()};
+      end
+    end
+    return names;
   endfunction
 
   function automatic void vector_fields(string output_name, logic [1023:0] expected, logic [1023:0] got);
@@ -256,6 +285,55 @@ module iprs_tb;
     end
   endfunction
 
+  // every word accepted before a reset, and its closing word, must leave 11 cycles port to port
+  function automatic void pin_waiting(int reset_edge, string label);
+    int output_edge;
+    foreach (pd_pending[i]) begin
+      output_edge = pd_pending[i].edge_index + OUTPUT_DELAY;
+      if (output_edge >= edge_count && !pd_pinned.exists(output_edge)) begin
+        pd_pinned[output_edge] = pd_pending[i];
+        pinned_label[output_edge] = $sformatf("%s (reset from input cycle %0d)",
+                                              (label == "") ? "reset" : label, reset_edge);
+      end
+    end
+  endfunction
+
+  function automatic void check_pinned(int output_edge);
+    pd_word_t word;
+    string label;
+    bit closing_shape;
+
+    // a closing word exactly where a reset is due to send one
+    closing_shape = pd_valid === 1'b1 && pd_data === '0 && pd_sop === '0 && pd_eop === 16'h0001 &&
+                    pd_eop_byte === '0 && pd_err === 16'h0001;
+    if (closing_shape && !closing_due.exists(output_edge)) begin
+      case_failure("closing word on pd_* where no reset is due to send one");
+    end
+    if (closing_due.exists(output_edge) && !closing_shape) begin
+      case_failure({$sformatf("closing word due from input cycle %0d missing: pd_valid %b, data %s, ",
+                              output_edge - OUTPUT_DELAY, pd_valid, (pd_data === '0) ? "zero" : "not zero"),
+                    $sformatf("sop %h eop %h eop_byte %h err %h", pd_sop, pd_eop, pd_eop_byte, pd_err)});
+    end
+    closing_due.delete(output_edge);
+
+    // words that were waiting when the reset came
+    if (!pd_pinned.exists(output_edge)) begin
+      return;
+    end
+    word = pd_pinned[output_edge];
+    label = pinned_label[output_edge];
+    pd_pinned.delete(output_edge);
+    pinned_label.delete(output_edge);
+    if (pd_valid !== 1'b1 || pd_data !== word.data || pd_sop !== word.sop || pd_eop !== word.eop ||
+        pd_eop_byte !== word.eop_byte || pd_err !== word.err) begin
+      case_failure({$sformatf("%s: word from input cycle %0d not intact on pd_*: valid %b, data %s, ", label,
+                              word.edge_index, pd_valid, (pd_data === word.data) ? "equal" : "differs"),
+                    $sformatf("sop %h eop %h eop_byte %h err %h, ", pd_sop, pd_eop, pd_eop_byte, pd_err),
+                    $sformatf("expected sop %h eop %h eop_byte %h err %h", word.sop, word.eop, word.eop_byte,
+                              word.err)});
+    end
+  endfunction
+
   // acceptance as the interface document gives it, kept apart from the model
   function automatic void track_input(int input_edge, bus_word_t word);
     pd_word_t accepted;
@@ -270,12 +348,14 @@ module iprs_tb;
         accepted.err = 16'h0001;
         pd_pending.push_back(accepted);
         closing_words++;
+        closing_due[input_edge + OUTPUT_DELAY] = 1;
       end
       if (word.valid === 1'b1) begin
         words_discarded++;
       end
       packet_open = 0;
       discarding = 1;
+      pin_waiting(input_edge, word.label);
       return;
     end
     if (word.valid !== 1'b1) begin
@@ -321,6 +401,23 @@ module iprs_tb;
     end
   endfunction
 
+  // no field of a gap case's vector may hold a byte of the word that came after the gap
+  function automatic void check_late_bytes(int half, start_t start, logic [1023:0] got);
+    field_t field;
+    logic [127:0] value;
+    for (int i = int'(DESTINATION_MAC); i < DATA_FIELD_COUNT; i++) begin
+      field = field_t'(i);
+      value = field_value(got, field);
+      for (int b = 0; b < field_width(field) / 8; b++) begin
+        if (value[8 * b +: 8] === late_byte[start.tag]) begin
+          case_failure($sformatf("%s: hv%0d_data field %s holds %h, a byte of the word after the gap",
+                                 expectations[start.tag].name, half, field.name(), late_byte[start.tag]));
+          break;
+        end
+      end
+    end
+  endfunction
+
   // checks that need no model
   function automatic void check_vector(int half, logic [1023:0] got);
     start_t start;
@@ -338,9 +435,17 @@ module iprs_tb;
     if (start.tag >= 0) begin
       vectors_checked++;
       if (got !== expectations[start.tag].bits) begin
+        if (expectations[start.tag].name != "") begin
+          case_failure($sformatf("%s: hv%0d_data of packet %0d (input cycle %0d) differs in %s",
+                                 expectations[start.tag].name, half, start.tag, start.edge_index,
+                                 differing_fields(expectations[start.tag].bits, got)));
+        end
         mismatch($sformatf("hv%0d_data differs from the specified vector of packet %0d (input cycle %0d)",
                            half, start.tag, start.edge_index));
         vector_fields($sformatf("hv%0d_data", half), expectations[start.tag].bits, got);
+      end
+      if (late_byte.exists(start.tag)) begin
+        check_late_bytes(half, start, got);
       end
     end
   endfunction
@@ -349,6 +454,7 @@ module iprs_tb;
     int found;
     pd_word_t word;
     int latency;
+    check_pinned(output_edge);
     // a vector exactly for each start of the delayed word
     if (hv0_valid !== (pd_valid && (pd_sop[7:0] != 0))) begin
       mismatch($sformatf("hv0_valid %b with pd_valid %b and pd_sop %h", hv0_valid, pd_valid, pd_sop));
@@ -387,9 +493,9 @@ module iprs_tb;
                              word.edge_index, latency, OUTPUT_DELAY + 1));
         end
         if (pd_sop !== word.sop || pd_eop !== word.eop || pd_eop_byte !== word.eop_byte || pd_err !== word.err) begin
-          mismatch($sformatf({"markers of the word from input cycle %0d: expected sop %h eop %h eop_byte %h err %h, ",
-                              "got sop %h eop %h eop_byte %h err %h"}, word.edge_index, word.sop, word.eop,
-                             word.eop_byte, word.err, pd_sop, pd_eop, pd_eop_byte, pd_err));
+          mismatch({$sformatf("markers of the word from input cycle %0d: expected sop %h eop %h eop_byte %h err %h, ",
+                              word.edge_index, word.sop, word.eop, word.eop_byte, word.err),
+                    $sformatf("got sop %h eop %h eop_byte %h err %h", pd_sop, pd_eop, pd_eop_byte, pd_err)});
         end
       end
     end
@@ -1704,6 +1810,87 @@ module iprs_tb;
       v.set(UNSUPPORTED, 1);
       v.expect_ethernet(MAC_C, MAC_D, 16'h8100);
       send_both(b, 5'd29, v);
+
+      // non-first ipv4 fragment, its payload reading as udp to the vxlan port and a whole inner stack
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h04, 8'd99, 8'd17, IPV4_B, IPV4_A, 0, 13'd185, 0);
+      b.add_udp(16'd50020, 16'h12b5);
+      b.add_vxlan(24'h00f00d);
+      b.add_macs(MAC_C, MAC_D);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd1111, 16'd2222);
+      v = new();
+      v.name = "ipv4 non-first fragment with a vxlan-like payload";
+      v.set(FRAGMENT, 1);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_B, IPV4_A, 8'd17, 8'h04, 8'd99);
+      send_both(b, 5'd14, v);
+
+      // the same behind an ipv6 fragment header with a non-zero offset
+      b = new();
+      b.add_macs(MAC_D, MAC_A);
+      b.put16(16'h86dd);
+      b.add_ipv6(8'h00, 8'd44, 8'd64, IPV6_A, IPV6_B);
+      b.add_fragment(8'd17, 13'd185, 1);
+      b.add_udp(16'd50021, 16'h12b5);
+      b.add_vxlan(24'h00f00e);
+      b.add_macs(MAC_C, MAC_D);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd1111, 16'd2222);
+      v = new();
+      v.name = "ipv6 non-first fragment with a vxlan-like payload";
+      v.set(FRAGMENT, 1);
+      v.set(EXTENSION_COUNT, 1);
+      v.set(EXTENSION0_OFFSET, 54);
+      v.expect_ethernet(MAC_D, MAC_A, 16'h86dd);
+      v.expect_ipv6(14, IPV6_A, IPV6_B, 8'd17, 8'h00, 8'd64);
+      send_both(b, 5'd14, v);
+
+      // inner ipv4 non-first fragment behind vxlan, its payload reading as udp: no inner l4
+      b = new();
+      b.add_macs(MAC_A, MAC_B);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_A, IPV4_B);
+      b.add_udp(16'd50022, 16'd4789);
+      b.add_vxlan(24'h00f00f);
+      b.add_macs(MAC_C, MAC_D);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D, 0, 13'd185, 1);
+      b.add_udp(16'd3333, 16'd4444);
+      v = new();
+      v.name = "inner ipv4 non-first fragment behind vxlan";
+      v.set(FRAGMENT, 1);
+      v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+      v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd17, 8'h00, 8'd64);
+      v.expect_udp(34, 16'd50022, 16'd4789);
+      v.expect_tunnel(1, 42, 32'h00f00f);
+      v.expect_inner_ethernet(50, MAC_C);
+      v.expect_inner_l3(1, 64, IPV4_C, IPV4_D, 8'd17);
+      send_both(b, 5'd15, v);
+
+      // inner ipv6 takes no extension headers: a fragment header, first or not, is an unsupported next header
+      for (int k = 0; k < 2; k++) begin
+        b = new();
+        b.add_macs(MAC_A, MAC_B);
+        b.put16(16'h0800);
+        b.add_ipv4(8'h00, 8'd64, 8'd47, IPV4_A, IPV4_B);
+        b.add_gre(0, 0, 0, 16'h86dd, 32'h0, 32'h0);
+        b.add_ipv6(8'h00, 8'd44, 8'd64, IPV6_C, IPV6_D);
+        b.add_fragment(8'd17, (k == 0) ? 13'd0 : 13'd185, 0);
+        b.add_udp(16'd5555, 16'd6666);
+        v = new();
+        v.name = (k == 0) ? "inner ipv6 with a first fragment header" : "inner ipv6 with a non-first fragment header";
+        v.set(UNSUPPORTED, 1);
+        v.expect_ethernet(MAC_A, MAC_B, 16'h0800);
+        v.expect_ipv4(14, IPV4_A, IPV4_B, 8'd47, 8'h00, 8'd64);
+        v.expect_tunnel(3, 34, 32'h0);
+        v.expect_inner_l3(2, 38, IPV6_C, IPV6_D, 8'd44);
+        send_both(b, 5'd15, v);
+      end
     endfunction
 
     // data packet with one vlan tag of this tpid, ipv4 and udp
@@ -2598,6 +2785,69 @@ module iprs_tb;
       stream.reset(2);
       read_register(8'h01, 32'h8100);
       stream.idle(2);
+
+      // one-cycle resets under full traffic, 15 cycles apart so that they fall on both parities
+      send_full(16, "full traffic before a one-cycle reset");
+      stream.reset(1, 1, "one-cycle reset under full traffic");
+      send_full(14, "full traffic between one-cycle resets");
+      stream.reset(1, 1, "one-cycle reset under full traffic, other parity");
+      send_full(13, "full traffic before a two-cycle reset");
+
+      // two-cycle reset under full traffic, a packet open from region 12: its next word is the closing word, so it
+      // ends after 33 bytes, and the word after the reset holds its tail below the next start
+      stream.flush();
+      first = stream.words.size();
+      b = new();
+      v = workload_packet(random_range(0, 7), b);
+      v.name = "start word of a two-cycle reset under full traffic";
+      send(b, 5'(random_range(0, 30)), v, 96);
+      b = new();
+      b.add_macs(MAC_B, MAC_C);
+      b.put16(16'h0800);
+      b.add_ipv4(8'h00, 8'd64, 8'd17, IPV4_C, IPV4_D);
+      b.add_udp(16'd5, 16'd6);
+      v = new();
+      v.name = "packet open at a two-cycle reset under full traffic";
+      v.set(TRUNCATED_END, 1);
+      v.expect_ethernet(MAC_B, MAC_C, 16'h0800);
+      v.set(L3_TYPE, 1);
+      v.set(L3_OFFSET, 14);
+      send(b, 5'd13, v, 100, 0, 12);
+      send_full(12, "full traffic after a two-cycle reset");
+      stream.flush();
+      for (int i = 0; i < 2; i++) begin
+        stream.words.insert(first + 1, stream.reset_word(1, "two-cycle reset under full traffic"));
+      end
+
+      // long packet open at a one-cycle reset, then at a 12-cycle reset: one closing word each
+      for (int k = 0; k < 2; k++) begin
+        b = new();
+        v = workload_packet(k, b);
+        v.name = (k == 0) ? "long packet before a one-cycle reset" : "long packet before a 12-cycle reset";
+        stream.flush();
+        first = stream.words.size();
+        send(b, 5'd20, v, 1500);
+        send_tagged(16'h8100, 5'd12, 1);
+        send_full(4, "full traffic after a reset in a long packet");
+        stream.flush();
+        for (int i = 0; i < ((k == 0) ? 1 : 12); i++) begin
+          stream.words.insert(first + 5, stream.reset_word(1, (k == 0) ? "one-cycle reset in a long packet" :
+                                                                          "12-cycle reset in a long packet"));
+        end
+      end
+      stream.idle(2);
+    endfunction
+
+    // full traffic: 64-byte packets back to back, a start in every word
+    function void send_full(int words, string name);
+      packet b;
+      header_vector v;
+      for (int i = 0; i < 2 * words; i++) begin
+        b = new();
+        v = workload_packet(random_range(0, 7), b);
+        v.name = name;
+        send(b, 5'(random_range(0, 30)), v, 64);
+      end
     endfunction
 
     // contract violations: two starts in a half, a gap inside a packet, an end without a start
@@ -2755,6 +3005,36 @@ module iprs_tb;
       send_tagged(16'h8100, 5'd9, 1);
       send_tagged(16'h8100, 5'd10, 1);
       stream.idle(2);
+
+      // gap after a start in region 15, the late word holding a tag, ipv4 and udp: the packet ends after 8 bytes
+      // Only the late word holds 0xa5 bytes, so none may reach a field. The second start word is full in half 0,
+      // and its late word holds a start of its own.
+      for (int k = 0; k < 2; k++) begin
+        stream.flush();
+        first = stream.words.size();
+        if (k == 1) begin
+          b = new();
+          v = workload_packet(0, b);
+          send(b, 5'd14, v, 120);
+        end
+        b = new();
+        b.add_macs(MAC_C, 48'h0016_a5a5_a5a5);
+        b.add_tag(16'h8100, 16'ha5a5);
+        b.put16(16'h0800);
+        b.add_ipv4(8'ha5, 8'ha5, 8'd17, 32'ha5a5_a5a5, 32'ha5a5_a5a5);
+        b.add_udp(16'ha5a5, 16'h12b5);
+        v = new();
+        v.name = (k == 0) ? "gap after a start in region 15" : "gap after a start in region 15 of a full word";
+        v.set(TRUNCATED_END, 1);
+        send(b, 5'd15, v, 100, 0, 15);
+        late_byte[tag_count - 1] = 8'ha5;
+        if (k == 1) begin
+          send_tagged(16'h8100, 5'd16, 1);
+        end
+        stream.flush();
+        stream.words.insert(first + 1, stream.blank_word(1, 0));
+      end
+      stream.idle(2);
     endfunction
 
     // random traffic within the contract, with configuration packets and resets
@@ -2855,6 +3135,7 @@ module iprs_tb;
     vectors_seen = 0;
     vectors_checked = 0;
     latency_max = 0;
+    case_failures = 0;
     model_valid_seen[0] = 0;
     model_valid_seen[1] = 0;
     model_valid_seen[2] = 0;
@@ -2933,12 +3214,19 @@ module iprs_tb;
     if (vectors_seen != starts_accepted) begin
       mismatch($sformatf("%0d vectors for %0d accepted starts", vectors_seen, starts_accepted));
     end
+    if (pd_pinned.size() != 0) begin
+      case_failure($sformatf("%0d words due after a reset were never compared on pd_*", pd_pinned.size()));
+    end
+    if (closing_due.size() != 0) begin
+      case_failure($sformatf("%0d closing words due after a reset were never compared on pd_*", closing_due.size()));
+    end
     if (vectors_checked == 0 && tag_count > 0) begin
       mismatch("no vector was checked against its specified fields");
     end
     $display("accepted words %0d, discarded %0d, closing words %0d, starts %0d, vectors %0d",
              words_accepted, words_discarded, closing_words, starts_accepted, vectors_seen);
     $display("vectors checked against specified fields %0d of %0d", vectors_checked, tag_count);
+    $display("failures of directed cases' own checks %0d", case_failures);
     $display("FIGURE cycles %0d", edge_count);
     $display("FIGURE latency_cycles %0d", latency_max);
 

@@ -4,7 +4,7 @@ module reset_xcheck_tb;
 
   localparam realtime LOW = 0.454ns;
   localparam realtime HIGH = 0.455ns;
-  localparam int RESET_CYCLES = 20;
+  localparam int RESET_CYCLES = 12;
   localparam int IDLE_CYCLES = 30;
   localparam int SETTLED = 12;
   localparam int REPORTED = 20;
