@@ -107,6 +107,24 @@ proc report_stage {stage} {
     report_design_area > $reports/$stage.area.txt
 }
 
+# electrical repair
+# scan_en is held by case analysis in the functional mode, and the timer then gives its tree no slew at
+# all, while sign-off times the same pins with their real slew. The tree is repaired with the case
+# analysis lifted.
+proc repair_electrical {args} {
+    global slew_margin capacitance_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+proc slew_violations {} {
+    unset_case_analysis [get_ports scan_en]
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return $count
+}
+
 proc save_stage {directory name} {
     file mkdir $directory
     write_db $directory/$name.odb

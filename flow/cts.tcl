@@ -184,7 +184,7 @@ report_clock_tree cts_tree
 # repair against the tree
 # Setup is repaired at the slow corner, hold at both with a margin. The SRAM inputs are counted for
 # the buffers that hold repair puts ahead of them.
-repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 set names [instance_names]
 unset_dont_use $hold_cells

@@ -32,7 +32,7 @@ foreach corner {slow fast} {
 report_corners detail_route_first
 global_route -start_incremental
 set names [instance_names]
-repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -31,5 +31,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/final/iprs.spef
 }
 report_clock_tree final
+set text "final: max slew violations [slew_violations], scan_en included"
+puts $text
+set channel [open $reports/final.slew.txt w]
+puts $channel $text
+close $channel
 report_corners final
 report_stage final

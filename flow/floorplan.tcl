@@ -136,8 +136,8 @@ proc clear_of_vertical_straps {edge} {
 }
 
 proc clear_of_horizontal_straps {edge} {
-    global core_margin strap_pitch horizontal_strap_offset horizontal_strap_spacing horizontal_strap_width
-    return [clear_of_straps $edge $core_margin $strap_pitch \
+    global core_margin horizontal_strap_pitch horizontal_strap_offset horizontal_strap_spacing horizontal_strap_width
+    return [clear_of_straps $edge $core_margin $horizontal_strap_pitch \
                 [list $horizontal_strap_offset [expr {$horizontal_strap_offset + $horizontal_strap_spacing}]] \
                 $horizontal_strap_width]
 }
@@ -304,7 +304,7 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer_vertical] -cut_pitch $c
 # would else look for rail channels between them. Each strap lies on a rail of its own net, narrow
 # enough to clear the via stacks of the other net's rails beside it.
 define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer $strap_layer_horizontal -width $horizontal_strap_width -pitch $strap_pitch \
+add_pdn_stripe -grid upper -layer $strap_layer_horizontal -width $horizontal_strap_width -pitch $horizontal_strap_pitch \
     -spacing [expr {$horizontal_strap_spacing - $horizontal_strap_width}] \
     -offset $horizontal_strap_offset
 add_pdn_connect -grid upper -layers [list $strap_layer_horizontal $strap_layer_vertical] -cut_pitch $cut_pitch
@@ -418,12 +418,43 @@ close $report_file
 puts "floorplan: straps take [join $share_report {, }]"
 
 # bump feed points
-# Each rail has a bump on a square array, the two rails offset by half a pitch. Every strap that runs
-# under a pad feeds the grid there.
+# Each rail has its bumps on a square array, the two arrays offset by half a pitch in both directions.
+# The arrays are placed so that every point of the core lies within about 28 um of a bump column of
+# each rail; a pad whose centre lies inside the die may reach over its edge. Over the SRAM band the
+# bumps move closer: each macro gets a pad of each rail over its own pins, and the array bumps whose
+# pads would overlap those are left out. Every strap of the rail that runs under a pad feeds the grid.
+set die_right [expr {2 * $core_margin + $core_width}]
+set die_top [expr {2 * $core_margin + $core_height}]
+set bumps {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set centre_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set centre_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend bumps [list VSS $centre_x [expr {$centre_y + $band_bump_offset}]]
+    lappend bumps [list VDD $centre_x [expr {$centre_y - $band_bump_offset}]]
+}
+set band_bumps $bumps
+foreach net {VSS VDD} shift [list 0.0 [expr {$bump_pitch / 2}]] {
+    lassign $bump_origin origin_x origin_y
+    set first_x [expr {fmod($origin_x + $shift, $bump_pitch)}]
+    set first_y [expr {fmod($origin_y + $shift, $bump_pitch)}]
+    for {set y $first_y} {$y <= $die_top} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $first_x} {$x <= $die_right} {set x [expr {$x + $bump_pitch}]} {
+            set clear 1
+            foreach bump $band_bumps {
+                lassign $bump - band_x band_y
+                if {abs($band_x - $x) < $bump_pad && abs($band_y - $y) < $bump_pad} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                lappend bumps [list $net $x $y]
+            }
+        }
+    }
+}
 set sources {}
-set core_right [expr {$core_margin + $core_width}]
-foreach net {VDD VSS} offset [list [expr {$bump_pitch / 2}] $bump_pitch] {
-    set points {}
+foreach net {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -431,20 +462,26 @@ foreach net {VDD VSS} offset [list [expr {$bump_pitch / 2}] $bump_pitch] {
             lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
         }
     }
-    # A point counts only where a strap of the net runs under it.
-    for {set y [expr {$core_bottom + $offset}]} {$y <= $core_top - $bump_pad / 2} {set y [expr {$y + $bump_pitch}]} {
-        for {set x [expr {$core_left + $offset}]} {$x <= $core_right - $bump_pad / 2} {set x [expr {$x + $bump_pitch}]} {
-            foreach strap [lsort -real -index 0 $straps] {
-                lassign $strap centre low high
-                if {abs($centre - $x) <= $bump_pad / 2 && $y >= $low && $y <= $high} {
-                    lappend points [format {["%s", %.3f, %.3f]} $strap_layer_vertical $centre $y]
-                }
+    set straps [lsort -real -index 0 $straps]
+    set points {}
+    set count 0
+    foreach bump $bumps {
+        lassign $bump bump_net x y
+        if {$bump_net ne $net} continue
+        incr count
+        set fed 0
+        foreach strap $straps {
+            lassign $strap centre low high
+            if {abs($centre - $x) <= $bump_pad / 2 && $y >= $low && $y <= $high} {
+                lappend points [format {["%s", %.3f, %.3f]} $strap_layer_vertical $centre $y]
+                set fed 1
             }
         }
+        if {!$fed} {
+            error [format "floorplan: no %s strap under the bump at %.3f %.3f" $net $x $y]
+        }
     }
-    if {![llength $points]} {
-        error "floorplan: no feed point for $net"
-    }
+    puts "floorplan: $count $net bumps, [llength $points] feed points"
     dict set sources $net $points
 }
 file mkdir $build/floorplan

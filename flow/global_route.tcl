@@ -27,7 +27,7 @@ report_corners global_route_first
 # repair on the routes
 # Each repair changes few nets, so the routes are updated incrementally around it.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 set names [instance_names]
 unset_dont_use $hold_cells

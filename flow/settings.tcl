@@ -44,8 +44,9 @@ set rail_width 0.018
 set strap_layer_horizontal M6
 set strap_layer_vertical M7
 set strap_pitch 6.48
-set vertical_strap_width 0.544
+set vertical_strap_width 0.768
 set horizontal_strap_width 0.288
+set horizontal_strap_pitch 6.48
 set horizontal_strap_offset 0.54
 set horizontal_strap_spacing 2.97
 set strap_share_limit 0.30
@@ -53,6 +54,8 @@ set cut_pitch {0.34 0.08}
 set strap_clearance 0.3
 set bump_pitch 50.0
 set bump_pad 16.0
+set bump_origin {29.58 9.48}
+set band_bump_offset 11.7
 
 # placement
 set place_density 0.62
