@@ -87,13 +87,20 @@ Power
 -----
 
 The block is fed from bumps on M7. Each rail has its bumps on a 50 um square array, with the arrays of the
-two rails offset by half a pitch, and each bump is a 16 um pad. Every M7 strap crossing under a pad is a
-feed point, and the block's IR analysis feeds the grid at those points alone. The chip's bump map must put a
-bump of the right rail on each pad of the block.
+two rails offset by half a pitch in both directions, and each bump is a 16 um pad. Every M7 strap crossing
+under a pad is a feed point, and the block's IR analysis feeds the grid at those points alone. The chip's
+bump map must put a bump of the right rail on each pad of the block: the block is placed so that the VSS
+array has a bump centre at (29.58, 9.48) um from the block's lower left corner and the VDD array at
+(54.58, 34.48) um. The VDD bumps of the west and east columns reach over the block's edge, so the
+neighbour's M7 under them must be VDD or empty. Over the SRAM band each macro has its own VSS and VDD pad
+(Power grid in the specification), closer than the array pitch; the array bumps that these replace are
+left out. The pad centres are listed under ``power.sources`` in the sign-off set-up, written by the
+floorplan stage.
 
 The static IR drop limit of 3% per rail (21 mV at 0.7 V) is the block's share, counted from the bump pads
 down to the cells. The chip's own drop up to the bumps adds to it and must be budgeted at chip level. The
-block's analysis assumes 6 mW in each of the eight SRAM macros.
+block's analysis takes each instance's power from the sign-off power analysis, about 9 mW in each of the
+eight SRAM macros against the 6 mW planned.
 
 Metal stack
 -----------
