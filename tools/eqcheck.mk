@@ -12,11 +12,15 @@ EQUIVALENCE_RUN = folder=$$(realpath -m $(2)) && \
 EQUIVALENCE_DIFFERENT := 1
 EQUIVALENCE_VERDICT := Found difference for|Verdict:
 
-.PHONY: equivalence equivalence-fails
+.PHONY: equivalence equivalence-final equivalence-fails
 
 # equivalence of the placed netlist, scan chains stitched, with the RTL
 equivalence: $(BUILD)/place/iprs.odb
 	$(call run,equivalence,$(call EQUIVALENCE_RUN,$(BUILD)/place/iprs.v,$(BUILD)/equivalence))
+
+# equivalence of the final netlist, after the tree, the repairs and routing, with the RTL
+equivalence-final: $(BUILD)/final/iprs.odb
+	$(call run,equivalence_final,$(call EQUIVALENCE_RUN,$(BUILD)/final/iprs.v,$(BUILD)/equivalence_final))
 
 equivalence-fails: $(BUILD)/place/iprs.odb
 	@mkdir -p $(BUILD)/tests $(LOGS)
