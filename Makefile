@@ -212,6 +212,7 @@ signoff: gds
 	$(MAKE) check-insertion CLOCK_TREE_LAYOUT=$(BUILD)/final/iprs.odb
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) reset-xcheck
+	$(MAKE) equivalence-final
 
 .PHONY: signoff
 

@@ -94,8 +94,8 @@ array has a bump centre at (29.58, 9.48) um from the block's lower left corner a
 (54.58, 34.48) um. The VDD bumps of the west and east columns reach over the block's edge, so the
 neighbour's M7 under them must be VDD or empty. Over the SRAM band each macro has its own VSS and VDD pad
 (Power grid in the specification), closer than the array pitch; the array bumps that these replace are
-left out. The pad centres are listed under ``power.sources`` in the sign-off set-up, written by the
-floorplan stage.
+left out. The feed points, the crossings of each rail's M6 and M7 straps under its pads, are listed under
+``power.sources`` in the sign-off set-up, written by the floorplan stage.
 
 The static IR drop limit of 3% per rail (21 mV at 0.7 V) is the block's share, counted from the bump pads
 down to the cells. The chip's own drop up to the bumps adds to it and must be budgeted at chip level. The

@@ -468,8 +468,10 @@ straps by via stacks.
 
 The block is fed from bumps on M7. The bumps of each rail lie on a 50 um square array, and the arrays of
 the two rails are offset from each other by half a pitch in both directions. Each bump is a 16 um square
-pad, and every strap crossing under a pad is a feed point. A single feed point per bump would leave about
-16 to 19 mV in the straps alone.
+pad, and every strap crossing under a pad is a feed point: the pad joins every strap of its rail that runs
+under it, and the feed points are the crossings of the rail's M6 and M7 straps under the pad, where the
+grid has its nodes (six for most pads). A single feed point per bump would leave about 16 to 19 mV in the
+straps alone.
 
 Static IR drop must stay within 3% of the supply on each rail, with 6 mW drawn by each SRAM macro. The drop
 is shared out as below. If the SRAM band exceeds its share, the bumps over it move closer together.
@@ -482,10 +484,9 @@ lies within about 28 um of a bump column of each rail; the VDD columns at the we
 their pad centres inside the die and reach over its edge. The SRAMs draw most of the power (about 9 mW
 each by the sign-off power analysis of run 3, against the 6 mW planned), so over the SRAM band the bumps
 move closer: each macro has a VSS pad 11.7 um above its centre and a VDD pad 11.7 um below it, and array
-bumps whose pads would overlap those are left out. The M7 straps are 0.768 um wide at a pitch of 6.48 um
-per rail (28.6% of the M7 tracks); the M6 straps are 0.288 um wide at the same pitch. On the routed layout
-of run 4 this arrangement reads about 17 mV on each rail in the project's reproduction of the sign-off
-analysis, against 65 mV with the earlier array origin and 0.544 um M7 straps.
+bumps whose pads would overlap those are left out. The M7 straps are 0.64 um wide, the widest M7 line
+that the kit's rules allow, at a pitch of 6.48 um per rail (24.8% of the M7 tracks); the M6 straps are
+0.288 um wide at the same pitch. The runs that measured this arrangement are recorded in runs/.
 
 ===========================================  ===========
 part of the path                             drop (mV)

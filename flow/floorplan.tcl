@@ -422,7 +422,7 @@ puts "floorplan: straps take [join $share_report {, }]"
 # The arrays are placed so that every point of the core lies within about 28 um of a bump column of
 # each rail; a pad whose centre lies inside the die may reach over its edge. Over the SRAM band the
 # bumps move closer: each macro gets a pad of each rail over its own pins, and the array bumps whose
-# pads would overlap those are left out. Every strap of the rail that runs under a pad feeds the grid.
+# pads would overlap those are left out.
 set die_right [expr {2 * $core_margin + $core_width}]
 set die_top [expr {2 * $core_margin + $core_height}]
 set bumps {}
@@ -453,16 +453,25 @@ foreach net {VSS VDD} shift [list 0.0 [expr {$bump_pitch / 2}]] {
         }
     }
 }
+# A pad joins every strap of its rail that runs under it. The feed points are the crossings of the
+# rail's M6 and M7 straps under the pad, where the grid has its nodes.
 set sources {}
 foreach net {VDD VSS} {
-    set straps {}
+    set vertical {}
+    set horizontal {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer_vertical} continue
-            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq $strap_layer_vertical && [$box dy] >= [ord::microns_to_dbu $strap_pitch]} {
+                lappend vertical [list [expr {([$box xMin] + [$box xMax]) / 2e3}] \
+                                      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+            } elseif {$layer eq $strap_layer_horizontal && [$box dx] >= [ord::microns_to_dbu $strap_pitch]} {
+                lappend horizontal [list [expr {([$box yMin] + [$box yMax]) / 2e3}] \
+                                        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+            }
         }
     }
-    set straps [lsort -real -index 0 $straps]
     set points {}
     set count 0
     foreach bump $bumps {
@@ -470,17 +479,22 @@ foreach net {VDD VSS} {
         if {$bump_net ne $net} continue
         incr count
         set fed 0
-        foreach strap $straps {
-            lassign $strap centre low high
-            if {abs($centre - $x) <= $bump_pad / 2 && $y >= $low && $y <= $high} {
-                lappend points [format {["%s", %.3f, %.3f]} $strap_layer_vertical $centre $y]
+        foreach strap [lsort -real -index 0 $vertical] {
+            lassign $strap strap_x low high
+            if {abs($strap_x - $x) > $bump_pad / 2} continue
+            foreach crossing [lsort -real -index 0 $horizontal] {
+                lassign $crossing strap_y left right
+                if {abs($strap_y - $y) > $bump_pad / 2} continue
+                if {$strap_y < $low || $strap_y > $high || $strap_x < $left || $strap_x > $right} continue
+                lappend points [format {["%s", %.3f, %.3f]} $strap_layer_vertical $strap_x $strap_y]
                 set fed 1
             }
         }
         if {!$fed} {
-            error [format "floorplan: no %s strap under the bump at %.3f %.3f" $net $x $y]
+            error [format "floorplan: no crossing of %s straps under the bump at %.3f %.3f" $net $x $y]
         }
     }
+    set points [lsort -unique $points]
     puts "floorplan: $count $net bumps, [llength $points] feed points"
     dict set sources $net $points
 }

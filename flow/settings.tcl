@@ -44,7 +44,8 @@ set rail_width 0.018
 set strap_layer_horizontal M6
 set strap_layer_vertical M7
 set strap_pitch 6.48
-set vertical_strap_width 0.768
+# M7 straps are as wide as the kit allows an M7 line (0.64 um).
+set vertical_strap_width 0.64
 set horizontal_strap_width 0.288
 set horizontal_strap_pitch 6.48
 set horizontal_strap_offset 0.54
