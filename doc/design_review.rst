@@ -26,7 +26,9 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - The SRAM clock pins are clocked about 50 ps early, paid from write-path setup slack.
      - Run 3 (routed, sign-off): hold met at FF on every path, macro inputs included (worst hold +8.6 ps),
        0 hold buffers on the SRAM input nets, read paths inside the +39.4 ps setup slack at SS, SRAM clock
-       pins 45 to 55 ps ahead of the registers at SS.
+       pins 45 to 55 ps ahead of the registers at SS. Run 5 (whole sign-off): worst hold +8.8 ps at FF,
+       0 hold buffers on the SRAM input nets, SRAM clock pins 48 to 65 ps ahead at SS; run 6: 0 hold
+       buffers there, 50 to 56 ps ahead.
    * - DR-2
      - serious
      - A window carried through 14 edges gives 27,000 to 33,000 flip-flops, and the cells overfill a
@@ -44,7 +46,9 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - Bench run ``test=long`` (long packets with idle cycles, vectors equal starts, each vector's start in
        that word's half). Run 3: the sign-off gate-level runs on the synthesized and final netlists from
        three random starts and all ones pass, and ``make reset-xcheck`` finds no unknown control output
-       after reset on the synthesized and placed netlists.
+       after reset on the synthesized and placed netlists. Run 5: gate-level runs pass again (20 of 20),
+       and the four-state check, now with exactly 12 reset cycles, passes on the synthesized and placed
+       netlists of runs 5 and 6.
    * - DR-4
      - serious
      - A packet shorter than its headers is parsed with the next packet's bytes, and no flag is set.
@@ -81,7 +85,10 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - Run 3: sign-off ``ir`` with the bump feed points fails (31.7% on VSS at an SRAM, VDD not analysed).
        Run 4 keeps the M6 straps whole over the SRAM band, about 65 mV on VSS and 35 mV on VDD by the
        project's own analysis, still over the limit. ``make check-grid``: M6 17.6%, M7 21.6% of the
-       tracks.
+       tracks. Run 5 places the arrays so that every point lies within about 28 um of a bump column of
+       each rail, gives each SRAM a pad of each rail, and widens the M7 straps: sign-off ``ir`` passes
+       (VDD 2.57%, VSS 2.52%), but the 0.768 um straps break the kit's M7 width rule. Run 6 keeps them at
+       0.64 um and feeds each pad at the crossings of its rail's M6 and M7 straps: RUN6_DR8
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.
