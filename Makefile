@@ -202,8 +202,8 @@ include scripts/scan.mk
 
 # the whole sign-off of the level from the sources: the command, then the project's own checks on the
 # final layout
-# Four jobs at a time: with all cores, the rtl check's reader was killed for memory beside the mutant
-# proof (run 3).
+# Four jobs at a time keep the mutant proof and the layout checks within the machine's memory; the rtl
+# check's reader alone needs more than the machine has (run 5).
 SIGNOFF_JOBS ?= 4
 
 signoff: gds

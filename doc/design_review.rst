@@ -88,7 +88,9 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
        tracks. Run 5 places the arrays so that every point lies within about 28 um of a bump column of
        each rail, gives each SRAM a pad of each rail, and widens the M7 straps: sign-off ``ir`` passes
        (VDD 2.57%, VSS 2.52%), but the 0.768 um straps break the kit's M7 width rule. Run 6 keeps them at
-       0.64 um and feeds each pad at the crossings of its rail's M6 and M7 straps: RUN6_DR8
+       0.64 um and feeds each pad at the crossings of its rail's M6 and M7 straps: sign-off ``ir``
+       passes with VDD 2.31% and VSS 2.46%, and ``make check-grid`` gives M6 17.7% and M7 24.4% of the
+       tracks.
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.
