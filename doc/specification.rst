@@ -470,23 +470,11 @@ The block is fed from bumps on M7. The bumps of each rail lie on a 50 um square 
 the two rails are offset from each other by half a pitch in both directions. Each bump is a 16 um square
 pad, and every strap crossing under a pad is a feed point: the pad joins every strap of its rail that runs
 under it, and the feed points are the crossings of the rail's M6 and M7 straps under the pad, where the
-grid has its nodes (six for most pads). A single feed point per bump would leave about 16 to 19 mV in the
+grid has its nodes (five or six for most pads). A single feed point per bump would leave about 16 to 19 mV in the
 straps alone.
 
 Static IR drop must stay within 3% of the supply on each rail, with 6 mW drawn by each SRAM macro. The drop
 is shared out as below. If the SRAM band exceeds its share, the bumps over it move closer together.
-
-The straps move the current sideways mostly on M6, whose straps must stay narrow to clear the via stacks
-of the other rail's cell rails, so the distance from a point of the core to the nearest bump column of each
-rail sets most of the drop. The arrays are therefore placed with the VSS array's origin at (29.58, 9.48) um
-from the die's lower left corner and the VDD array's at (54.58, 34.48) um. Every point of the core then
-lies within about 28 um of a bump column of each rail; the VDD columns at the west and east edges have
-their pad centres inside the die and reach over its edge. The SRAMs draw most of the power (about 9 mW
-each by the sign-off power analysis of run 3, against the 6 mW planned), so over the SRAM band the bumps
-move closer: each macro has a VSS pad 11.7 um above its centre and a VDD pad 11.7 um below it, and array
-bumps whose pads would overlap those are left out. The M7 straps are 0.64 um wide, the widest M7 line
-that the kit's rules allow, at a pitch of 6.48 um per rail (24.8% of the M7 tracks); the M6 straps are
-0.288 um wide at the same pitch. The runs that measured this arrangement are recorded in runs/.
 
 ===========================================  ===========
 part of the path                             drop (mV)
@@ -496,6 +484,18 @@ via stacks and M1, M2 rails                  8
 margin                                       5
 limit, 3% of 0.7 V                           21
 ===========================================  ===========
+
+The straps move the current sideways mostly on M6, whose straps must stay narrow to clear the via stacks
+of the other rail's cell rails, so the distance from a point of the core to the nearest bump column of each
+rail sets most of the drop. The arrays are therefore placed with the VSS array's origin at (29.58, 9.48) um
+from the die's lower left corner and the VDD array's at (54.58, 34.48) um. Every point of the core then
+lies within about 28 um of a bump column of each rail; the VDD columns at the west and east edges have
+their pad centres inside the die and reach over its edge. The SRAMs draw nearly half the power (about 9 mW
+each by the sign-off power analysis of run 3, against the 6 mW planned), so over the SRAM band the bumps
+move closer: each macro has a VSS pad 11.7 um above its centre and a VDD pad 11.7 um below it, and array
+bumps whose pads would overlap those are left out. The M7 straps are 0.64 um wide, the widest M7 line
+that the kit's rules allow, at a pitch of 6.48 um per rail (24.8% of the M7 tracks); the M6 straps are
+0.288 um wide at the same pitch. The runs that measured this arrangement are recorded in runs/.
 
 Clock tree
 ----------
