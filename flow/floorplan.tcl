@@ -335,9 +335,12 @@ foreach inst $macros {
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-set straps {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
+# Each strap as {vertical across_low across_high along_low along_high} in database units; a strap runs
+# at least one strap pitch, which leaves out the via pads and the SRAM stubs.
+proc long_straps {net} {
+    global strap_layer_vertical strap_layer_horizontal strap_pitch
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set layer [[$box getTechLayer] getName]
@@ -348,7 +351,10 @@ foreach net {VDD VSS} {
             }
         }
     }
+    return $straps
 }
+
+set straps [concat [long_straps VDD] [long_straps VSS]]
 set crossed 0
 foreach keepout $keepouts {
     lassign $keepout x0 y0 x1 y1
@@ -391,18 +397,14 @@ foreach layer_name [list $strap_layer_horizontal $strap_layer_vertical] {
     set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
     set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing [ord::microns_to_dbu $vertical_strap_width]]}]
     set taken {}
-    foreach net {VDD VSS} {
-        foreach swire [[$block findNet $net] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-                if {($vertical ? [$box dy] : [$box dx]) < [ord::microns_to_dbu $strap_pitch]} continue
-                set low [expr {($vertical ? [$box xMin] : [$box yMin]) - $reach}]
-                set high [expr {($vertical ? [$box xMax] : [$box yMax]) + $reach}]
-                foreach track $tracks {
-                    if {$track > $low && $track < $high} {
-                        dict set taken $track 1
-                    }
-                }
+    foreach strap $straps {
+        lassign $strap strap_vertical across_low across_high
+        if {$strap_vertical != $vertical} continue
+        set low [expr {$across_low - $reach}]
+        set high [expr {$across_high + $reach}]
+        foreach track $tracks {
+            if {$track > $low && $track < $high} {
+                dict set taken $track 1
             }
         }
     }
@@ -459,19 +461,18 @@ set sources {}
 foreach net {VDD VSS} {
     set vertical {}
     set horizontal {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} continue
-            set layer [[$box getTechLayer] getName]
-            if {$layer eq $strap_layer_vertical && [$box dy] >= [ord::microns_to_dbu $strap_pitch]} {
-                lappend vertical [list [expr {([$box xMin] + [$box xMax]) / 2e3}] \
-                                      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
-            } elseif {$layer eq $strap_layer_horizontal && [$box dx] >= [ord::microns_to_dbu $strap_pitch]} {
-                lappend horizontal [list [expr {([$box yMin] + [$box yMax]) / 2e3}] \
-                                        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-            }
+    foreach strap [long_straps $net] {
+        lassign $strap strap_vertical across_low across_high along_low along_high
+        set entry [list [ord::dbu_to_microns [expr {($across_low + $across_high) / 2}]] \
+                       [ord::dbu_to_microns $along_low] [ord::dbu_to_microns $along_high]]
+        if {$strap_vertical} {
+            lappend vertical $entry
+        } else {
+            lappend horizontal $entry
         }
     }
+    set vertical [lsort -real -index 0 $vertical]
+    set horizontal [lsort -real -index 0 $horizontal]
     set points {}
     set count 0
     foreach bump $bumps {
@@ -479,10 +480,10 @@ foreach net {VDD VSS} {
         if {$bump_net ne $net} continue
         incr count
         set fed 0
-        foreach strap [lsort -real -index 0 $vertical] {
+        foreach strap $vertical {
             lassign $strap strap_x low high
             if {abs($strap_x - $x) > $bump_pad / 2} continue
-            foreach crossing [lsort -real -index 0 $horizontal] {
+            foreach crossing $horizontal {
                 lassign $crossing strap_y left right
                 if {abs($strap_y - $y) > $bump_pad / 2} continue
                 if {$strap_y < $low || $strap_y > $high || $strap_x < $left || $strap_x > $right} continue
