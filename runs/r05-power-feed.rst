@@ -106,6 +106,22 @@ others          pass: gatesim, equiv, structure, crossings, size, design, placem
                 parasitics, corners, clocks, sdc, constrained, exceptions, goals
 ==============  ==========================================================================================
 
+Excerpt of the sign-off log (the lines that did not pass, and the verdict; long lines cut at 104
+characters)::
+
+    OPEN  rtl          0 of 1 items passed, 368 s
+    FAIL  electrical   13 of 15 items passed, 2589 s
+            fail pending/slew/func/SS: nothing fails under the pending row iprs:electrical:slew/func/SS: rem
+            fail pending/slew/shift/SS: nothing fails under the pending row iprs:electrical:slew/shift/SS: r
+    FAIL  ir           2 of 4 items passed, 3470 s
+            fail pending/drop/VSS: nothing fails under the pending row iprs:ir:drop/VSS: remove the row
+            fail pending/drop/VDD: nothing fails under the pending row iprs:ir:drop/VDD: remove the row
+    FAIL  drc          3 of 4 items passed, 5375 s
+            fail rule/M7.W.2: 60 of 'Max. horizontal width of M7 : 640nm' at (83.70, 132.63) in iprs, (80.46
+    FAIL  routing      6 of 7 items passed, 7632 s
+            fail pending/rules: nothing fails under the pending row iprs:routing:rules: remove the row
+    SIGNOFF FAIL iprs (not signed off): 24 passed; failed: routing, ir, drc, electrical; open: rtl; not appl
+
 The project's own checks on the final layout passed: utilization 46.1% at the floorplan and aspect 1.298,
 macro band and pin sides, layers, 32 chains of 750 or 751 flip-flops, SLVT 5.7% of 84,839 cells, M6 21.1%
 and M7 28.2% of the tracks, no shape on M8, M9, V7 or V8, insertion 290.7 ps at SS and 181.9 ps at FF with

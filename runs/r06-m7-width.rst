@@ -63,6 +63,18 @@ routing         pass: no open, short or rule violation, no net above M7
 lock, rebuilt   pass
 ==============  ==========================================================================================
 
+Excerpt of the sign-off log (long lines cut at 104 characters)::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  grid         7 of 7 items passed, 1146 s
+    PASS  electrical   13 of 13 items passed, 2166 s
+    PASS  slack        36 of 36 items passed, 2168 s
+    PASS  ir           2 of 2 items passed, 2565 s
+    PASS  routing      6 of 6 items passed, 3452 s
+    PASS  drc          3 of 3 items passed, 4243 s
+    SIGNOFF PARTIAL iprs (not signed off): 8 passed; not run: design, bench, coverage, mutants, gatesim, siz
+
 The project's own checks on the final layout passed: utilization 46.1% and aspect 1.298, macro band, pin
 sides, layers and 32 chains, SLVT 12.4% of 86,203 cells, M6 17.7% and M7 24.4% of the tracks, no shape on
 M8, M9, V7 or V8, insertion 290.3 ps at SS and 187.8 ps at FF with the port registers within 19.3 ps of
