@@ -20,7 +20,7 @@ RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.f $(dir $(RTL_LIST))*.sv
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(STAMPS)/platform.sum
 
-.PHONY: all platform synth floorplan swap global stitch place cts route final gds clean check-layout check-layout-fails FORCE
+.PHONY: all platform synth floorplan swap global stitch place cts route final gds views clean check-layout check-layout-fails FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -161,6 +161,20 @@ $(BUILD)/final/iprs.gds: $(STAMPS)/gds.sum
 
 gds: $(BUILD)/final/iprs.gds
 
+# hand-off views: the LEF abstract and a timing view at SS, TT and FF, each in a session of its own
+$(STAMPS)/views.sum: $(BUILD)/final/iprs.odb flow/views.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/final/iprs.odb $(BUILD)/final/iprs.spef flow/views.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/views/done: $(STAMPS)/views.sum
+	@rm -rf $(BUILD)/views
+	$(call run,views_lef,IPRS_VIEW=lef $(LAYOUT_RUN) flow/views.tcl)
+	$(call run,views_slow,IPRS_VIEW=slow $(LAYOUT_RUN) flow/views.tcl)
+	$(call run,views_typical,IPRS_VIEW=typical $(LAYOUT_RUN) flow/views.tcl)
+	$(call run,views_fast,IPRS_VIEW=fast $(LAYOUT_RUN) flow/views.tcl)
+	touch $@
+
+views: $(BUILD)/views/done
+
 # floorplan and scan check of the placed layout
 check-layout: $(BUILD)/place/iprs.odb
 	CHECK_LAYOUT=$(BUILD)/place/iprs.odb $(LAYOUT_RUN) scripts/check_layout.tcl
@@ -206,7 +220,7 @@ include scripts/scan.mk
 # check's reader alone needs more than the machine has (run 5).
 SIGNOFF_JOBS ?= 4
 
-signoff: gds
+signoff: gds views
 	$(SIGNOFF) run signoff/iprs.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-layout check-vt check-grid check-gds check-count CHECKED_LAYOUT=$(BUILD)/final/iprs.odb
 	$(MAKE) check-insertion CLOCK_TREE_LAYOUT=$(BUILD)/final/iprs.odb

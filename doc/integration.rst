@@ -9,18 +9,22 @@ receives and what the block expects at its boundary. The function and the ports 
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout and the installed kit. Figures that come from a run
-(area, outline, insertion delay, slack, power, IR drop) are given in the results table of the README.
+The Makefile builds every view from a clean checkout and the installed kit: ``make gds`` the layout views
+under ``build/iprs/final/`` and ``make views`` the LEF abstract and the Liberty views under
+``build/iprs/views/``. Figures that come from a run (area, outline, insertion delay, slack, power, IR drop)
+are given in the results table of the README.
 
 ==========================  ==============================================================================
 view                        content
 ==========================  ==============================================================================
 GDS                         the routed block with the kit's cells merged, on M1 to M7 only
-LEF abstract                outline, signal pins, supply pins and obstructions, as the layout was made
+LEF abstract                outline, signal pins and supply pins as the layout was made, with M1 to M7
+                            obstructed over the whole block
 netlist                     the routed Verilog netlist, with scan flip-flops and stitched chains
 SPEF                        parasitics extracted from the routed layout
-Liberty                     timing views of the block at the corners of *Paulownia-IPRS specification*,
-                            section "Timing"
+Liberty                     timing views of the block at SS, TT and FF on the extracted parasitics, each
+                            written with its own corner loaded alone, and without the port drivers of the
+                            SDC, which the chip replaces by its own
 SDC                         one file a mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``, which
                             share ``constraints/ports.sdc``
 seven-metal set-up          ``flow/tech7.tcl``, run as ``tclsh flow/tech7.tcl PLATFORM_DIR OUTPUT_DIR``
@@ -108,5 +112,5 @@ Metal stack
 The block uses M1 to M7 and their vias. The GDS holds no shape on M8, M9, V7 or V8, and the chip must not
 place any there either, since the product has no such layers. Pins are on M4 on the west and east edges,
 or on M6 between power straps where needed, and on M5 on the north and south edges. The power straps are on M6
-and M7 and take at most 30% of the tracks of each. Chip wiring may pass over the block only where the LEF
-abstract leaves a layer free.
+and M7 and take at most 30% of the tracks of each. The LEF abstract leaves no layer free over the
+block, so chip wiring must pass around it.
