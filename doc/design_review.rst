@@ -94,7 +94,8 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.
-     - ``pd_*`` pins are spread along the whole north edge on M5 over the macros.
+     - ``pd_*`` pins lie on M5 over the two channel pairs, one a track. Spread along the whole north edge
+       (runs 1 to 6), their nets overflowed the north margin beside the channel mouths.
      - ``make check-layout`` on every placed run in CI: pin sides, no pin overlap, macro pairs.
    * - DR-10
      - serious

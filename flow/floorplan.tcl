@@ -245,10 +245,13 @@ set_io_pin_constraint -pin_names $hv0 -region right:[expr {$middle + $corner_kee
 set_io_pin_constraint -pin_names $hv1 -region right:$corner_keepout-[expr {$middle - $corner_keepout}]
 set_io_pin_constraint -pin_names $pd -region top:$corner_keepout-[expr {$die_width - $corner_keepout}]
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_north_layer -corner_avoidance $corner_keepout
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_north_layer -corner_avoidance $corner_keepout \
+    -min_distance 1 -min_distance_in_tracks
 
-# The pins of each bus are then spread evenly over their stretch of the edge, in the order that
-# place_pins chose, clear of the clock pin.
+# The agg_* and hv* pins are then spread evenly over their stretch of the edge, in the order that
+# place_pins chose, clear of the clock pin. The pd_* pins stay where place_pins put them, one a track
+# above the channel pairs that drive them: spread over the whole edge, their nets ran along the north
+# margin past the macros and overflowed there.
 proc spread_pins {ports edge low high layer {gap_centre -1} {gap 0}} {
     global die_width die_height
     set order {}
@@ -270,7 +273,6 @@ proc spread_pins {ports edge low high layer {gap_centre -1} {gap 0}} {
         switch $edge {
             left { set location [list 0 $position] }
             right { set location [list $die_width $position] }
-            top { set location [list $position $die_height] }
         }
         place_pin -pin_name [lindex $entry 1] -layer $layer -location $location -force_to_die_boundary
         incr index
@@ -280,8 +282,14 @@ proc spread_pins {ports edge low high layer {gap_centre -1} {gap 0}} {
 set pitch_agg [spread_pins $agg left $corner_keepout [expr {$band_bottom - $macro_halo}] $pin_layer_horizontal $middle 1.0]
 set pitch_hv0 [spread_pins $hv0 right [expr {$middle + $corner_keepout}] [expr {$die_height - $corner_keepout}] $pin_layer_horizontal]
 set pitch_hv1 [spread_pins $hv1 right $corner_keepout [expr {$middle - $corner_keepout}] $pin_layer_horizontal]
-set pitch_pd [spread_pins $pd top $corner_keepout [expr {$die_width - $corner_keepout}] $pin_north_layer]
-puts "floorplan: pin pitch agg $pitch_agg um, hv0 $pitch_hv0 um, hv1 $pitch_hv1 um, pd $pitch_pd um"
+set pd_xs {}
+foreach port $pd {
+    set box [lindex [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+    lappend pd_xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set pd_xs [lsort -real $pd_xs]
+puts [format "floorplan: pin pitch agg %s um, hv0 %s um, hv1 %s um, pd from %.2f to %.2f um" \
+          $pitch_agg $pitch_hv0 $pitch_hv1 [lindex $pd_xs 0] [lindex $pd_xs end]]
 
 # taps, rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -59,7 +59,7 @@ set bump_origin {29.58 9.48}
 set band_bump_offset 11.7
 
 # placement
-set place_density 0.56
+set place_density 0.52
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
