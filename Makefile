@@ -219,9 +219,10 @@ include scripts/scan.mk
 # Four jobs at a time keep the mutant proof and the layout checks within the machine's memory; the rtl
 # check's reader alone needs more than the machine has (run 5).
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: gds views
-	$(SIGNOFF) run signoff/iprs.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/iprs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-layout check-vt check-grid check-gds check-count CHECKED_LAYOUT=$(BUILD)/final/iprs.odb
 	$(MAKE) check-insertion CLOCK_TREE_LAYOUT=$(BUILD)/final/iprs.odb
 	$(MAKE) scan-shift SCAN_STAGE=final
