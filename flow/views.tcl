@@ -1,8 +1,3 @@
-# Hand-off views of the routed block, one view a session (IPRS_VIEW):
-#   lef                   the LEF abstract, every layer that the block uses closed over the whole outline
-#   slow, typical, fast   the timing view at SS, TT or FF
-# Each timing view is written with its own corner loaded alone. With several corners in one session the
-# fast view takes the slow corner's clock-to-output, which would hide hold misses at the chip.
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
@@ -48,6 +43,8 @@ switch -- $view {
         puts "views: wrote $out/iprs.lef"
     }
     slow - typical - fast {
+        # This corner alone is loaded: with several, the fast view takes the slow corner's
+        # clock-to-output and hides hold misses at the chip.
         set process [dict get {slow ss typical tt fast ff} $view]
         read_platform $view
         read_db $build/final/iprs.odb
