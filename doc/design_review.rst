@@ -28,7 +28,8 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
        0 hold buffers on the SRAM input nets, read paths inside the +39.4 ps setup slack at SS, SRAM clock
        pins 45 to 55 ps ahead of the registers at SS. Run 5 (whole sign-off): worst hold +8.8 ps at FF,
        0 hold buffers on the SRAM input nets, SRAM clock pins 48 to 65 ps ahead at SS; run 6: 0 hold
-       buffers there, 50 to 56 ps ahead.
+       buffers there, 50 to 56 ps ahead. Run 7 (whole sign-off): worst hold +9.3 ps at FF, 0 hold buffers
+       on the SRAM input nets, SRAM clock pins 52 to 59 ps ahead at SS.
    * - DR-2
      - serious
      - A window carried through 14 edges gives 27,000 to 33,000 flip-flops, and the cells overfill a
@@ -48,7 +49,7 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
        three random starts and all ones pass, and ``make reset-xcheck`` finds no unknown control output
        after reset on the synthesized and placed netlists. Run 5: gate-level runs pass again (20 of 20),
        and the four-state check, now with exactly 12 reset cycles, passes on the synthesized and placed
-       netlists of runs 5 and 6.
+       netlists of runs 5 and 6. Run 7: gate-level runs 20 of 20 and the four-state check pass again.
    * - DR-4
      - serious
      - A packet shorter than its headers is parsed with the next packet's bytes, and no flag is set.
@@ -90,7 +91,7 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
        (VDD 2.57%, VSS 2.52%), but the 0.768 um straps break the kit's M7 width rule. Run 6 keeps them at
        0.64 um and feeds each pad at the crossings of its rail's M6 and M7 straps: sign-off ``ir``
        passes with VDD 2.31% and VSS 2.46%, and ``make check-grid`` gives M6 17.7% and M7 24.4% of the
-       tracks.
+       tracks. Run 7 (whole sign-off, same grid): VDD 2.66%, VSS 2.58%.
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.

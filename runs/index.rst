@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something, with its record. WNS is the worst setup slack at SS (0.63 V, 100 C):
-with ideal clocks up to placement, with extracted wires from run 3 on (runs 3 and 5 from sign-off, runs
+with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5 and 7 from sign-off, runs
 4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route overflow against the adjusted
 capacity, DRC the router's violations, and area the design area that the flow reports.
 
@@ -15,7 +15,8 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 4      1e12ad2   GDS                  +30.0     0           +9.7    90        0      91,884       27,530      r04-clean-routing.rst
 5      8791695   sign-off (whole)     +32.4     0           +8.8    159       0      90,963       27,483      r05-power-feed.rst
 6      4a8b626   sign-off (partial)   +24.6     0           +10.0   103       0      92,327       27,622      r06-m7-width.rst
+7      3225c34   sign-off (whole)     +67.6     0           +9.3    27        0      91,054       27,574      r07-north-pins.rst
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
-runs/signoff.csv holds the main figures of run 5's whole sign-off, written by ``signoff run
-signoff/iprs.toml -j 4 --record``; the sign-off ``record`` check compares later runs with it.
+runs/signoff.csv holds the main figures of run 7's whole sign-off, written by ``make signoff
+SIGNOFF_FLAGS=--record``; the sign-off ``record`` check compares later runs with it.
