@@ -4,7 +4,7 @@ Run 7: packet data pins over their channels
 Commit 3225c34, built from a clean clone with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which
 synthesizes, lays out the level to GDS, writes the hand-off views, runs the whole sign-off with ``-j 4``
 and then the project's own checks. It moves the ``pd_*`` pins and lowers the placement density, and is
-the first whole sign-off of the layout that run 6 made clean.
+the first whole sign-off since run 6 brought the M7 straps within the width rule.
 
 Before and after
 ----------------
@@ -45,8 +45,9 @@ beside the mouths:
         bbox = (144.2100, 267.9000) - (144.7800, 268.9200) on Layer -
 
 With the pins left where the pin placer puts them, over the channel pairs and one a track as the plan's
-pin count assumed, 4 tracks of overflow remain in the margin. A trial that lifted the cell-pin share of
-M2 to M5 in the margin (a region adjustment of 0) raised the overflow to 919 tracks and was dropped.
+pin count assumed, 4 tracks of overflow remain in the margin. A trial with a region adjustment of 0 on M2 to
+M5 over the margin, meant to return the share that the layer adjustments keep for cell pins, raised the
+overflow to 919 tracks; it was dropped, and the cause was not traced.
 
 The rest lies in the window logic under the band, one track at a time, in gcells whose vertical
 capacity falls to 3 or 4 tracks. Those gcells sit on the M7 straps, whose via stacks to the rails take
