@@ -56,9 +56,25 @@ M3 and M5 tracks at every rail pair. Density 0.52 spreads that logic a little: 3
 placement unchanged at its default threshold, and gave 35 tracks at a threshold of 0.05.
 
 A trial with the tree's skew bound at 20 ps in place of 40 (run 7's settings otherwise) gave 69.3 ps of
-skew at SS against 75.5 ps, and 13,887 hold delay cells against 14,056. Almost all hold cells (13,664)
-end on a flip-flop's D pin, on short register-to-register paths. The bound barely moved the skew, so the
-setting was left at 40; where the remaining skew arises in the tree was not traced.
+skew at SS against 75.5 ps, and 13,887 hold delay cells against 14,056, so the setting was left at 40.
+Almost all hold cells (13,664) end on a flip-flop's D pin. In a sample of 211 of them, the launch and
+capture registers hang on different clock gates in every case, 192 of them in the parse
+chains, and their mean clock arrivals at FF differ by only 3.1 ps. The need comes from the timing derate
+on the clock paths that the two branches do not share. On one such path the launch clock arrives at
+157.6 ps (early) and the capture clock at 187.0 ps (late), and common-path pessimism removal returns only
+6.6 ps, because the gated branches part near the root:
+
+.. code-block:: text
+
+    1.4  157.6 ^ g_slice[0].u_chain.outer_l2_5[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   36.7  194.3 v g_slice[0].u_chain.outer_l2_5[14]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   27.2  221.5 v hold19990/Y (HB2xp67_ASAP7_75t_R)
+    2.5  187.0 ^ g_slice[0].u_chain.outer_l2_6_n[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -6.6  188.4   clock reconvergence pessimism
+
+Without the delay cell, the direct QN-to-D connection would miss hold by 0.5 ps, before the repair's
+5 ps margin. A tree in which the gates of neighbouring stages share more of their path would need fewer
+of these cells; that was not tried.
 
 Changes
 -------
@@ -131,4 +147,5 @@ What failed or went unchecked
 * Global-route overflow of 27 tracks against the adjusted capacity, at the M7 strap via columns in the
   window logic; the router finishes clean.
 * 84,930 placed cells, 1.70 times the plan's 50,000, of which about 14,000 are hold delay cells, nearly
-  all ending on flip-flop D pins; the clock skew behind them (75.5 ps at SS in the flow) was not traced.
+  all on direct connections between registers on different clock gates, whose clock paths share little
+  before the derate applies (see Diagnosis).
