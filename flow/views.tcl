@@ -13,9 +13,9 @@ proc file_text {path} {
     return $text
 }
 
-# The functional constraints with the port drivers left out: a timing view that counted the driving cell
-# of the clock port into every arc would show the chip about 25 ps more hold than it has. The chip
-# applies its own drivers to the view's pins.
+# The functional constraints with the port drivers left out: a timing view would else count the clock
+# port's driving cell into every arc and show the chip more hold margin than it has. The chip applies
+# its own drivers to the view's pins.
 proc view_constraints {path} {
     set kept {}
     foreach line [split [file_text constraints/ports.sdc] "\n"] {
@@ -49,8 +49,8 @@ switch -- $view {
         read_platform $view
         read_db $build/final/iprs.odb
         set ::clock_tree_built 1
-        view_constraints $out/func_$process.sdc
-        read_constraints $out/func_$process.sdc
+        view_constraints $out/func.sdc
+        read_constraints $out/func.sdc
         read_spef $build/final/iprs.spef
         write_timing_model -library_name iprs_$process -cell_name iprs $out/iprs_$process.lib
         puts "views: wrote $out/iprs_$process.lib"
