@@ -97,7 +97,8 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.
      - ``pd_*`` pins lie on M5 over the two channel pairs, one a track. Spread along the whole north edge
        (runs 1 to 6), their nets overflowed the north margin beside the channel mouths.
-     - ``make check-layout`` on every placed run in CI: pin sides, no pin overlap, macro pairs.
+     - ``make check-layout`` on every placed run in CI: pin sides, no pin overlap, macro pairs. Run 7:
+       global-route overflow in the north margin 4 tracks, against 68 with the pins spread (run 6).
    * - DR-10
      - serious
      - The pipeline was shortened from L = 12 to L = 10 after the first synthesis, because edges 9 and 10
