@@ -45,12 +45,32 @@ module iprs_realign #(
     end
   end
 
+  // shift values whose base-3 digit j equals v
+  localparam int VALUES = 2 ** SELECT_BITS;
+
+  function automatic logic [VALUES-1:0] digit_mask(input int j, input int v);
+    logic [VALUES-1:0] mask;
+    for (int s = 0; s < VALUES; s++) begin
+      mask[s] = s / power(j) % 3 == v;
+    end
+    return mask;
+  endfunction
+
   // base-3 digits of the shift, one-hot, per copy
+  // The digits come from a decode of the shift and constant masks, because a divider on the signal
+  // elaborates to thousands of gates a select before optimisation.
+  logic [COPIES-1:0][VALUES-1:0] shift_hot;
+
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    for (genvar s = 0; s < VALUES; s++) begin : g_hot
+      assign shift_hot[c][s] = shift[c*SELECT_BITS +: SELECT_BITS] == SELECT_BITS'(s);
+    end
+
     for (genvar j = 0; j <= DIGITS; j++) begin : g_digit
       for (genvar v = 0; v < 3; v++) begin : g_value
         if (j < DIGITS && v * power(j) < COUNT) begin : g_used
-          assign select[c][j][v] = 32'(shift[c*SELECT_BITS +: SELECT_BITS]) / power(j) % 3 == v;
+          localparam logic [VALUES-1:0] MASK = digit_mask(j, v);
+          assign select[c][j][v] = |(shift_hot[c] & MASK);
         end else begin : g_unused
           assign select[c][j][v] = 1'b0;
         end
