@@ -231,6 +231,12 @@ signoff: gds views
 
 .PHONY: signoff
 
+# unoptimised elaborated size of each module, as the sign-off's rtl check elaborates it
+elaboration-size:
+	scripts/elaboration_size.sh $(RTL_LIST) $(BUILD)/elaboration
+
+.PHONY: elaboration-size
+
 # the README's layout picture, from the final GDS
 picture: $(BUILD)/final/iprs.gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/iprs.gds doc/layout.png
