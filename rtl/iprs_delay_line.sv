@@ -49,8 +49,9 @@ module iprs_delay_line (
   // The flip-flops have an inverted output only. The markers are carried in alternating polarity, so
   // that each stage takes the output of the one before it without an inverter: marker[p] is the stage
   // at edge 2p + 1 and marker_n[p], the complement, the stage at edge 2p.
-  marker_t marker [STAGES/2+1];
-  marker_t marker_n [1:STAGES/2];
+  // Packed, because an unpacked array written from several gated clocks is read as a memory.
+  marker_t [STAGES/2:0] marker;
+  marker_t [STAGES/2:1] marker_n;
 
   assign marker[0] = '{in_sop, in_eop, in_eop_byte, in_err};
 
