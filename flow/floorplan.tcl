@@ -33,13 +33,11 @@ if {[llength $macros] != 8} {
 }
 
 # outline
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($aspect * $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $macro_area $core_width $core_height \
+          [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -47,8 +45,7 @@ source $platform/make_tracks.tcl
 
 # SRAM pins on the M4 tracks
 # The SRAM pins are M4 bars at the M4 pitch, so a macro whose y puts them on the tracks has all of
-# them there. The top row is flush with the core's north edge, so the core takes the nearest row
-# count that brings that edge onto such a y, and the outline is made again if it moved.
+# them there. The top row is flush with the core's north edge, which the outline puts on such a y.
 set macro_master [[lindex $macros 0] getMaster]
 set pin_layer [[ord::get_db_tech] findLayer $macro_pin_layer]
 set track_ys [[$block findTrackGrid $pin_layer] getGridY]
@@ -67,27 +64,9 @@ if {[dict size $pin_offsets] != 1} {
     error "floorplan: the SRAM pins lie on [dict size $pin_offsets] different $macro_pin_layer grids"
 }
 set macro_residue [expr {([lindex $track_ys 0] - [lindex [dict keys $pin_offsets] 0]) % $track_pitch}]
-set row_dbu [ord::microns_to_dbu $row_height]
-set margin_dbu [ord::microns_to_dbu $core_margin]
-set rows [expr {round($core_height / $row_height)}]
-for {set step 0} {$step < 2 * $track_pitch} {incr step} {
-    set candidate [expr {$rows + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
-    if {($margin_dbu + $candidate * $row_dbu - [$macro_master getHeight] - $macro_residue) % $track_pitch == 0} break
-}
-if {$step == 2 * $track_pitch} {
-    error "floorplan: no row count puts the SRAM pins on the $macro_pin_layer tracks"
-}
-if {$candidate != $rows} {
-    set core_height [expr {$row_height * $candidate}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    foreach grid [$block getTrackGrids] {
-        odb::dbTrackGrid_destroy $grid
-    }
-    initialize_floorplan -site $site \
-        -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-    source $platform/make_tracks.tcl
-    puts [format "floorplan: core height %.2f um, %+d rows for the SRAM pins" $core_height [expr {$candidate - $rows}]]
+set core_top_dbu [ord::microns_to_dbu [expr {$core_margin + $core_height}]]
+if {($core_top_dbu - [$macro_master getHeight] - $macro_residue) % $track_pitch != 0} {
+    error "floorplan: the outline puts the SRAM pins off the $macro_pin_layer tracks"
 }
 
 # The area that set the outline stays with the design, for the layout check.

@@ -15,9 +15,13 @@ set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDF
                 DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 
 # floorplan
+# The outline was frozen at RTL freeze from the area of that netlist, 46% utilization and a height of
+# 1.3 times the width, so later netlists are placed in it unchanged.
+set die_width 207.63
+set die_height 268.92
+set core_margin 1.08
 set target_utilization 0.46
 set aspect 1.3
-set core_margin 1.08
 
 # Each facing pair merges its two banks into one lane in the channel, so about one macro's worth of
 # signal nets (256 write data, 256 read data toward the pd_* pins, address and controls) runs
