@@ -20,7 +20,7 @@ RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.f $(dir $(RTL_LIST))*.sv
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(STAMPS)/platform.sum
 
-.PHONY: all platform synth floorplan swap global stitch place cts route final gds views clean check-layout check-layout-fails FORCE
+.PHONY: all platform synth floorplan swap global stitch place cts route final gds views handoff clean check-layout check-layout-fails FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,6 +174,26 @@ $(BUILD)/views/done: $(STAMPS)/views.sum
 	touch $@
 
 views: $(BUILD)/views/done
+
+# hand-off to chip integration: the views of the final layout in one folder, with their checksums
+HANDOFF := $(BUILD)/handoff
+HANDOFF_COPIES := $(BUILD)/final/iprs.gds $(BUILD)/final/iprs.v $(BUILD)/final/iprs.spef $(BUILD)/views/iprs.lef \
+                  $(BUILD)/views/iprs_ss.lib $(BUILD)/views/iprs_tt.lib $(BUILD)/views/iprs_ff.lib
+
+$(STAMPS)/handoff.sum: $(BUILD)/final/iprs.odb flow/handoff.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/final/iprs.odb $(BUILD)/final/iprs.spef flow/handoff.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(HANDOFF)/MANIFEST: $(STAMPS)/handoff.sum $(BUILD)/final/iprs.gds $(BUILD)/views/done scripts/check_gds.py
+	@rm -rf $(HANDOFF)
+	$(PYTHON_EXE) scripts/check_gds.py $(BUILD)/final/iprs.gds
+	$(call run,handoff_netlist,IPRS_HANDOFF=netlist $(LAYOUT_RUN) flow/handoff.tcl)
+	$(call run,handoff_func,IPRS_HANDOFF=func $(LAYOUT_RUN) flow/handoff.tcl)
+	$(call run,handoff_shift,IPRS_HANDOFF=shift $(LAYOUT_RUN) flow/handoff.tcl)
+	cp $(HANDOFF_COPIES) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(sort $(notdir $(HANDOFF_COPIES)) iprs_pg.v func.sdc shift.sdc) > MANIFEST.new
+	mv $(HANDOFF)/MANIFEST.new $@
+
+handoff: $(HANDOFF)/MANIFEST
 
 # floorplan and scan check of the placed layout
 check-layout: $(BUILD)/place/iprs.odb
