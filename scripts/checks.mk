@@ -4,7 +4,7 @@ CHECKED_GDS ?= $(BUILD)/final/iprs.gds
 PYTHON_EXE ?= python3
 
 .PHONY: check-insertion check-insertion-fails check-vt check-vt-fails check-grid \
-        check-grid-fails check-gds check-gds-fails check-count check-count-fails
+        check-grid-fails check-gds check-gds-fails check-count check-count-fails check-views check-views-fails
 
 # A check run on a damaged input must fail, and on each item named: $(1) the log name, $(2) the check's
 # command, $(3) the items.
@@ -67,3 +67,17 @@ check-count: $(CHECKED_LAYOUT)
 
 check-count-fails: $(PLATFORM_DIR)/done
 	$(call expect_failure,check_count_empty,CHECK_LAYOUT=tests/cases/empty.def $(LAYOUT_RUN) scripts/check_count.tcl,count)
+
+# the hand-off views read back: abstract pins against the final DEF, and the port timing of each
+# Liberty view against the block's own on its parasitics, a corner a session
+TIMER_RUN ?= sta -no_init -no_splash -exit
+VIEWS_RUN = $(PYTHON_EXE) scripts/compare_views.py --def $(BUILD)/final/iprs.def --layout $(BUILD)/final/iprs.odb \
+            --spef $(BUILD)/final/iprs.spef --layout-run "$(LAYOUT_RUN)" --timer "$(TIMER_RUN)"
+
+check-views: $(BUILD)/handoff/MANIFEST
+	$(VIEWS_RUN) --views $(BUILD)/handoff --out $(BUILD)/views_read
+
+check-views-fails: $(BUILD)/handoff/MANIFEST
+	@mkdir -p $(BUILD)/tests $(LOGS)
+	$(PYTHON_EXE) tests/cases/damage_views.py $(BUILD)/handoff $(BUILD)/tests/damaged_views
+	$(call expect_failure,check_views_damaged,$(VIEWS_RUN) --views $(BUILD)/tests/damaged_views --out $(BUILD)/tests/damaged_views/read --corners slow,pin_shapes setup/slow)
