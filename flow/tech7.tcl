@@ -46,7 +46,13 @@ set kept {}
 set removed {}
 set block {}
 set block_name ""
+set after_removed 0
 foreach line $lines {
+    # the blank lines after a removed block go with it
+    if {$after_removed && [string trim $line] eq ""} {
+        continue
+    }
+    set after_removed 0
     if {$block_name eq ""} {
         if {[regexp {^(LAYER|VIA|VIARULE)\s+(\S+)} $line -> kind name]} {
             set block_name $name
@@ -68,6 +74,7 @@ foreach line $lines {
         }
         if {$drop} {
             lappend removed "$block_kind $block_name"
+            set after_removed 1
         } else {
             lappend kept {*}$block
         }
@@ -80,13 +87,20 @@ if {$block_name ne ""} {
 }
 write_text $output/lef/tech7.lef [join $kept "\n"]
 
-# every dropped layer must be gone, and nothing else
+# every dropped layer must be gone, and every other layer kept
 set text [join $kept "\n"]
 foreach layer $dropped {
     if {[regexp "\\m$layer\\M" $text]} {
         puts stderr "tech7: $layer is still named in the technology lef"
         exit 1
     }
+}
+set layers_in [regexp -all -inline -line {^LAYER\s+\S+} [join $lines "\n"]]
+set layers_out [regexp -all -inline -line {^LAYER\s+\S+} $text]
+set expected [lmap layer $layers_in { expr {[lindex $layer 1] in $dropped ? [continue] : $layer} }]
+if {$layers_out ne $expected} {
+    puts stderr "tech7: the technology lef keeps [join $layers_out {, }], expected [join $expected {, }]"
+    exit 1
 }
 set count [expr {[llength $lines] - [llength $kept]}]
 puts "tech7: removed [join $removed {, }] ($count lines)"
@@ -120,7 +134,7 @@ foreach path [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF
                      [list $platform/lib/NLDM/fakeram7_64x256.lib]] {
     file copy -force $path $output/lib/[file tail $path]
 }
-foreach path [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] {
+foreach path [glob $platform/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds] {
     file mkdir $output/gds
     file copy -force $path $output/gds/[file tail $path]
 }
