@@ -6,58 +6,172 @@ One instance serves one port group, and the chip holds sixteen. These notes give
 receives and what the block expects at its boundary. The function and the ports are specified in
 *Paulownia-IPRS specification* and *Paulownia-IPRS interface*.
 
+Figures come from run 7 (commit 3225c34, recorded in runs/), from its sign-off, from the flow's reports or
+from the project's checks on its final layout. The clock tree and the power grid are still being
+reworked, so each table of their figures names the run and the source of every row, to be replaced
+row by row by a later run.
+
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout and the installed kit: ``make gds`` the layout views
-under ``build/iprs/final/`` and ``make views`` the LEF abstract and the Liberty views under
-``build/iprs/views/``. Figures that come from a run (area, outline, insertion delay, slack, power, IR drop)
-are given in the results table of the README.
+``make handoff`` builds the level from a clean checkout and the installed kit, and gathers every view in
+``build/iprs/handoff/``. ``MANIFEST`` in that folder holds the SHA-256 sum of each file. Nothing in the
+folder is committed.
 
-==========================  ==============================================================================
-view                        content
-==========================  ==============================================================================
-GDS                         the routed block with the kit's cells merged, on M1 to M7 only
-LEF abstract                outline, signal pins and supply pins as the layout was made, with M1 to M7
-                            obstructed over the whole block
-netlist                     the routed Verilog netlist, with scan flip-flops and stitched chains
-SPEF                        parasitics extracted from the routed layout
-Liberty                     timing views of the block at SS, TT and FF on the extracted parasitics, each
-                            written with its own corner loaded alone, and without the port drivers of the
-                            SDC, which the chip replaces by its own
-SDC                         one file a mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``, which
-                            share ``constraints/ports.sdc``
-seven-metal set-up          ``flow/tech7.tcl``, run as ``tclsh flow/tech7.tcl PLATFORM_DIR OUTPUT_DIR``
-==========================  ==============================================================================
+=================  ==================================================================  ==================
+file               content                                                             written by
+=================  ==================================================================  ==================
+``iprs.gds``       the routed block with the kit's cells merged, on M1 to M7 only,     ``make gds``
+                   checked for shapes on M8, M9, V7 and V8 before it is copied
+``iprs.lef``       the abstract: outline, signal and supply pins as laid out, and M1   ``make views``
+                   to M7 obstructed over the whole block
+``iprs_ss.lib``,   timing views at SS, TT and FF on the extracted parasitics, each     ``make views``
+``iprs_tt.lib``,   written with its own corner loaded alone and without port drivers
+``iprs_ff.lib``
+``iprs.v``         the final netlist, with scan flip-flops and stitched chains         ``make final``
+``iprs_pg.v``      the same netlist with ``VDD`` and ``VSS`` as ports and every        ``make handoff``
+                   instance's supply pins connected, for LVS at chip level
+``iprs.spef``      parasitics of the routed block, one file for SS, TT and FF          ``make final``
+``func.sdc``,      the block's constraints of each mode, in one file each, with the    ``make handoff``
+``shift.sdc``      reference of the port budgets resolved for the final layout
+``MANIFEST``       SHA-256 sums of the files above                                     ``make handoff``
+=================  ==================================================================  ==================
 
-The set-up script reads the installed ASAP7 platform and writes a copy without M8, M9, V7 and V8. It
-removes the layers, the vias and via rules that use them, their tracks and their RC values, and changes
-nothing else. The chip should build its own technology with it, so that block and chip use the same
-stack.
+Both netlists hold the filler and tap cells. These have no Liberty, so a timer reads them as empty black
+boxes, which changes no path.
 
-The SDC files set the port budgets against the mean clock arrival through ``at_mean_arrival``, a procedure
-of the sign-off installation that they source. A timer without that procedure must reference the budgets to
-the same arrival.
+Sign-off extracts the layout once with the kit's one set of extraction rules and uses the result at SS,
+TT and FF alike, so one SPEF serves every corner. The handed-over SPEF is the flow's. It has no coupling
+capacitance (every coupling is grounded) and a total of 214.2 pF over the 89,979 nets, against 190.4 pF in
+sign-off's own extraction of run 7, so its timing is the more pessimistic: +53.2 ps of setup slack at SS
+in the flow against +67.6 ps in sign-off. The Liberty views were written on this SPEF.
 
-Clocking and reset
-------------------
+The block's SDC files (``constraints/func.sdc`` and ``constraints/shift.sdc``, which read
+``constraints/ports.sdc``) set the port budgets against the mean clock arrival at the block's registers
+through ``at_mean_arrival``, a procedure of the sign-off installation (``/opt/signoff/sdc.tcl``). That
+procedure is not handed over. ``make handoff`` writes a copy of each mode instead, with ``ports.sdc``
+written in place and the budgets referenced to one register clock pin,
+``g_slice[0].u_chain.unsupported_5$_DFF_P_/CLK``, the one nearest the mean arrival with SS, TT and FF
+loaded together. On run 7 it lies within 0.1 ps of the mean at each corner, and the copy sets propagated
+clocks, which the procedure did as a side effect. ``shift.sdc`` takes the clock out of the input list
+with ``delete_from_list``, a command of OpenSTA. The copies keep the port drivers and loads of the
+block's own timing. They are for timing the block alone, as sign-off did, from the handed-over netlist
+and SPEF. At chip level the Liberty views stand in for them.
 
-``clk`` enters at the middle of the west edge and drives one tree inside the block. The insertion delay is
-at most 350 ps at every corner, which the chip tree uses to balance the block against the aggregator and
-match-action flip-flops that exchange data with it directly. The SRAMs are clocked about 50 ps ahead of the
-registers inside the block, which does not affect the ports.
+Pins
+----
 
-Port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip
-must deliver each input, and take each output, within the budget that the block leaves outside, counted from
-that arrival. The block meets hold for any delay outside of zero or more. The budgets are listed in
-*Paulownia-IPRS specification*, section "Timing". Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and
-outputs with a 5 fF load. A weaker driver or a larger load must be checked at chip level.
+Every signal pin is a rectangle at the die edge on a routing track, 0.084 um deep and 0.024 um wide on M4
+(0.024 by 0.084 um on M5). The abstract's pins were compared with the final DEF (Views as read back), and
+the table gives the DEF of run 7. Positions are from the block's lower left corner, in the R0 orientation.
 
-``rst_n`` is synchronous and active low, and it is timed like data with half the period as its budget. It
-must come from a register on the core clock. A reset of this block alone is allowed at any time, and its
-effect on traffic in flight is specified in *Paulownia-IPRS specification*, section "Reset". After scan
-test, the block needs a functional reset before it takes traffic, since shifting leaves its registers in
-arbitrary states.
+==========================================  =====  ======  =====  ============================  =================
+pins                                        count  edge    layer  stretch                       pitch
+==========================================  =====  ======  =====  ============================  =================
+``agg_*``                                   1,131  west    M4     y 2.08 to 170.94 um           0.144 um (0.192
+                                                                                                at 87 places)
+``clk``                                     1      west    M4     y 134.46 um, the middle       --
+``hv0_*``                                   1,025  east    M4     y 136.52 to 266.84 um         0.096 or 0.144 um
+``hv1_*``                                   1,025  east    M4     y 2.08 to 132.40 um           0.096 or 0.144 um
+``pd_*``                                    1,121  north   M5     x 30.64 to 148.28 um, over    0.048 um (one
+                                                                  the SRAM channel pairs        track) mostly
+``rst_n``, ``scan_en``                      2      south   M5     x 57.37 and 99.95 um          --
+``scan_in``, ``scan_out``                   64     south   M5     x 1.98 to 205.02 um           0.48 um or more
+``VDD``, ``VSS``                            2      top     M1,    the grid as drawn: rails,     straps 6.48 um
+                                                           M2,    via landings on M5, straps    apart a rail
+                                                           M5 to  on M6 and M7
+                                                           M7
+==========================================  =====  ======  =====  ============================  =================
+
+The specification allows ``agg_*`` and ``hv*`` pins on M6 between power straps. Run 7 needed none.
+
+Clock
+-----
+
+``clk`` drives one tree inside the block. Every port register launches or captures on the rising edge,
+and the port budgets of *Paulownia-IPRS specification*, section "Timing", count from the mean clock
+arrival at the block's registers, not from the ``clk`` pin. The chip tree balances the block against the
+aggregator and match-action flip-flops that exchange data with it directly: the clock must reach those
+flip-flops together with the block's mean register arrival, that is, reach the ``clk`` pin earlier by the
+mean arrival in the table. The block meets hold for any delay outside of zero or more from that arrival.
+
+=============================================  ===========================  =====  ======================
+figure                                         value                        run    source
+=============================================  ===========================  =====  ======================
+mean register arrival, SS / TT / FF            268.7 / 206.8 / 174.3 ps     7      ``make handoff``
+largest insertion delay, SS / FF               290.7 / 191.1 ps             7      ``make check-insertion``
+port registers from the mean, SS and FF        within 10.6 ps               7      ``make check-insertion``
+skew over every register, SS / FF              75.5 / 48.1 ps               7      flow, final report
+SRAM clock ahead of the mean, SS               52.4 to 58.5 ps              7      flow, final report
+SRAM clock ahead of the mean, FF               26.7 to 33.8 ps              7      flow, final report
+clock tree path of the views, min / max, SS    189.8 / 275.6 ps             7      ``iprs_ss.lib``
+clock tree path of the views, min / max, TT    150.6 / 213.2 ps             7      ``iprs_tt.lib``
+clock tree path of the views, min / max, FF    130.3 / 182.7 ps             7      ``iprs_ff.lib``
+=============================================  ===========================  =====  ======================
+
+The insertion limit is 350 ps at every corner. The SRAM clock advance serves the macros' hold on their
+inputs and does not reach the ports. The clock tree path figures are the rising edge at zero slew on
+``clk``, without a driver on the pin.
+
+The views count every arc from the ``clk`` pin and are meant for propagated clocks. With an ideal clock,
+OpenSTA subtracts the view's clock tree path from its arcs (shown as "macro clock tree delay"), as if the
+block's registers were clocked at the ideal edge, and the figures below no longer apply. The views carry no
+clock uncertainty, which the chip sets for its own paths. Their delay arcs (clock to output) carry no
+derate, while their setup and hold already hold the block's internal derate. The chip must therefore
+derate the instance's delay arcs as its other cells (5% late and early in the block's own timing).
+Without that, clock to output reads 5% short on late paths and 5% long on early ones (at SS,
+``hv0_data[1023]`` reads 368.5 ps late and 347.7 ps early against the block's 386.7 and 330.5 ps).
+
+The figures below are the extremes over each group of ports, as the views give them at zero input slew
+and 5 fF on each output, with propagated clocks and the 5% derate on the view's delay arcs. A negative
+setup allows the data after the clock edge at ``clk``.
+
+==========  ======  ================  ================  ====================  ====================
+ports       corner  setup, largest    hold, largest     clock to output,      clock to output,
+                                                        late, largest         early, least
+==========  ======  ================  ================  ====================  ====================
+``agg_*``   SS      158.2 ps          174.8 ps          --                    --
+``agg_*``   TT      78.9 ps           144.0 ps          --                    --
+``agg_*``   FF      34.8 ps           131.1 ps          --                    --
+``rst_n``   SS      -79.4 ps          183.2 ps          --                    --
+``rst_n``   FF      -79.8 ps          136.6 ps          --                    --
+``hv*``     SS      --                --                610.9 ps              326.9 ps
+``hv*``     TT      --                --                441.1 ps              245.0 ps
+``hv*``     FF      --                --                344.3 ps              201.1 ps
+``pd_*``    SS      --                --                605.5 ps              342.5 ps
+``pd_*``    FF      --                --                339.5 ps              212.2 ps
+==========  ======  ================  ================  ====================  ====================
+
+The hold figures are large because the budgets count from the mean register arrival: the chip's
+neighbouring flip-flops, clocked that much later than the ``clk`` pin, meet them with zero delay outside.
+Inputs are timed in the block with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 5 fF load. The views
+leave the driver to the chip. A weaker driver or a larger load must be checked at chip level.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is timed like data with half the period as its budget.
+It must come from a register on the core clock.
+
+==================================  ===============================================================
+rule                                value
+==================================  ===============================================================
+length after power-up or scan       at least 12 cycles low (L + 2, with the output edge L = 10)
+neighbours in reset                 the aggregator, the match-action stage and the buffer writer
+                                    are held in reset for at least as long
+first cycle after reset             the word on ``agg_*`` in the first cycle with ``rst_n`` high is
+                                    accepted
+outputs during reset                arbitrary at the first 11 edges of the reset, the last a
+                                    closing word, and from the 12th edge ``hv0_valid``,
+                                    ``hv1_valid`` and ``pd_valid`` stay low until accepted words
+                                    reach them
+reset in traffic                    any length, one cycle included
+==================================  ===============================================================
+
+A neighbour that leaves reset with ``rst_n`` first samples the outputs of that edge. After scan test,
+the block needs a functional reset before it takes traffic, since shifting leaves its registers in
+arbitrary states. The effect of a reset on traffic in flight is specified in *Paulownia-IPRS
+specification*, section "Reset".
 
 Bus contract
 ------------
@@ -77,15 +191,33 @@ and is given in *Paulownia-IPRS interface*, section "Normal operation".
 Scan
 ----
 
-The block has 32 scan chains between ``scan_in`` and ``scan_out`` on the south edge. The chains are stitched
-by location after placement, so the RTL ties ``scan_out`` low and only the delivered netlist holds the
-chains. The scan flip-flops have an inverted output only, and a chain may invert its data. The test
-program takes each chain's order and inversions from the delivered netlist.
+The chains are stitched by location after placement, so the RTL ties ``scan_out`` low and only the
+delivered netlist holds the chains. The scan flip-flops have an inverted output only, and a chain may
+invert its data. The test program takes each chain's order and inversions from the delivered netlist.
+
+=====================================  ==========================================  =====  =====================
+item                                   value                                       run    source
+=====================================  ==========================================  =====  =====================
+chains                                 32, between ``scan_in`` and ``scan_out``    7      ``make check-layout``
+chain length                           750 or 751 flip-flops                       7      ``make check-layout``
+shift clock                            100 MHz on ``clk``, asynchronous to the     --     constraints
+                                       core clock
+port budgets in shift                  half the scan period (5 ns) outside, every  --     constraints
+                                       port
+shift setup slack, SS                  +4.527 ns                                   7      sign-off
+``scan_en`` to the 24,082 SE pins      up to 1,175 ps at SS, 585 ps at FF, no      7      runs/handoff-views.rst
+                                       derate
+=====================================  ==========================================  =====  =====================
 
 ``scan_en`` selects the scan inputs of the flip-flops and is also the test enable of every clock gate, so
-all gated registers are clocked during shift. Shift runs at 100 MHz on ``clk``, asynchronous to the core
-clock. In the shift mode every port is timed with half the scan period outside the block. ``scan_en`` must
-be low in functional operation.
+all gated registers are clocked during shift. It is held by case analysis in both modes (0 in ``func``,
+1 in ``shift``), so no timing check covers its change. At SS a change of ``scan_en`` one core cycle
+before a clock edge misses setup at the farthest flip-flop by 82 ps, without derate or uncertainty, so
+it must change while the clock is stopped or slowed to the shift clock. A capture at the core clock
+right after shift is not supported. ``scan_en`` must be low in functional operation.
+
+The views are written in the functional mode only. They hold no arc for ``scan_en``, and shift timing at
+chip level is taken from the netlist, the SPEF and ``shift.sdc``.
 
 Power
 -----
@@ -93,24 +225,123 @@ Power
 The block is fed from bumps on M7. Each rail has its bumps on a 50 um square array, with the arrays of the
 two rails offset by half a pitch in both directions, and each bump is a 16 um pad. Every M7 strap crossing
 under a pad is a feed point, and the block's IR analysis feeds the grid at those points alone. The chip's
-bump map must put a bump of the right rail on each pad of the block: the block is placed so that the VSS
-array has a bump centre at (29.58, 9.48) um from the block's lower left corner and the VDD array at
-(54.58, 34.48) um. The VDD bumps of the west and east columns reach over the block's edge, so the
-neighbour's M7 under them must be VDD or empty. Over the SRAM band each macro has its own VSS and VDD pad
-(Power grid in the specification), closer than the array pitch; the array bumps that these replace are
-left out. The feed points, the crossings of each rail's M6 and M7 straps under its pads, are listed under
+bump map must put a bump of the right rail on each pad of the block.
+
+=======================================================  ===============================================
+bump map item                                            position or rule
+=======================================================  ===============================================
+VSS array                                                a bump centre at (29.58, 9.48) um from the
+                                                         block's lower left corner, 50 um pitch
+VDD array                                                a bump centre at (54.58, 34.48) um, 50 um pitch
+pad                                                      16 um square on M7
+each SRAM macro                                          its own VSS pad 11.7 um above the macro's centre
+                                                         and VDD pad 11.7 um below it, and the array
+                                                         bumps whose pads would overlap these are left
+                                                         out
+west and east VDD columns                                reach over the block's edge, so the
+                                                         neighbour's M7 under them must be VDD or empty
+=======================================================  ===============================================
+
+The feed points, the crossings of each rail's M6 and M7 straps under its pads, are listed under
 ``power.sources`` in the sign-off set-up, written by the floorplan stage.
 
 The static IR drop limit of 3% per rail (21 mV at 0.7 V) is the block's share, counted from the bump pads
-down to the cells. The chip's own drop up to the bumps adds to it and must be budgeted at chip level. The
-block's analysis takes each instance's power from the sign-off power analysis, about 9 mW in each of the
-eight SRAM macros against the 6 mW planned.
+down to the cells. The chip's own drop up to the bumps (package and bumps) adds to it and must be budgeted
+at chip level.
+
+===================================  ===============================  =====  =================================
+figure                               value                            run    source
+===================================  ===============================  =====  =================================
+static IR drop, VDD                  18.6 mV (2.66%), limit 21 mV     7      sign-off
+static IR drop, VSS                  18.1 mV (2.58%), limit 21 mV     7      sign-off
+feed points, VDD / VSS               139 / 164                        7      sign-off
+power at TT on the bench workload    156.1 mW                         7      sign-off, estimate
+SRAM power, each of eight            about 9 mW, 6 mW planned         3      sign-off power analysis, estimate
+M6 / M7 tracks taken by straps       17.7% / 24.4%, limit 30%         7      ``make check-grid``
+===================================  ===============================  =====  =================================
+
+The drop and power rest on the SRAM's Liberty power, which the kit gives at the typical corner only, and
+are estimates.
 
 Metal stack
 -----------
 
-The block uses M1 to M7 and their vias. The GDS holds no shape on M8, M9, V7 or V8, and the chip must not
-place any there either, since the product has no such layers. Pins are on M4 on the west and east edges,
-or on M6 between power straps where needed, and on M5 on the north and south edges. The power straps are on M6
-and M7 and take at most 30% of the tracks of each. The LEF abstract leaves no layer free over the
-block, so chip wiring must pass around it.
+The block uses M1 to M7 and their vias. The product has no M8, M9, V7 or V8, and the GDS holds no shape
+on them, nor may the chip place any there. Pins are on M4 on the west and east edges and on M5 on the
+north and south edges. The power straps are on M6 and M7. The abstract obstructs M1 to M7 over the whole
+block, so no layer is left free over it and chip wiring must pass around it.
+
+The chip should build its technology with the block's set-up script, so that block and chip use the
+same stack: ``tclsh flow/tech7.tcl PLATFORM_DIR OUTPUT_DIR`` on the installed ASAP7 platform of
+OpenROAD-flow-scripts. It needs nothing else of the project, and writes into ``OUTPUT_DIR`` only. On a
+fresh folder its output differs from the installed platform by exactly the items below, which were
+listed by comparing each written file with its source (runs/handoff-views.rst).
+
+=======================  =======================================================================
+file                     difference from the installed platform
+=======================  =======================================================================
+``lef/tech7.lef``        from ``asap7_tech_1x_201209.lef``: layers V7, M8, V8, M9, V9 and Pad, vias
+                         VIA78, VIA89 and VIA9Pad, and via rules M8_M7, M9_M8 and Pad_M9 removed,
+                         with the blank lines after them, and nothing else
+``make_tracks.tcl``      from ``openRoad/make_tracks.tcl``: the tracks of Pad, M9 and M8 removed
+``setRC.tcl``            the via resistance of V7 and V8 removed (the platform gives M8 and M9 no
+                         wire RC)
+``lef/``, ``lib/``,      the L, R and SL cell views at SS, TT and FF, and the ``fakeram7_64x256``
+``gds/``                 LEF and Liberty, copied unchanged (byte for byte), and nothing else of
+                         the platform
+=======================  =======================================================================
+
+V9 and the pad layer stand on M9 and can exist only with it. The kit's extraction rules
+(``rcx_patterns.rules``, which count ten layers) are used as they stand by the flow and by sign-off,
+since no wire lies above M7.
+
+Views as read back
+------------------
+
+``make check-views`` reads the hand-off views as the chip would, and fails if any item differs. On run 7's
+final layout every item passed.
+
+==================================  ==========================================================================
+compared                            result on run 7
+==================================  ==========================================================================
+abstract size against the die       207.63 x 268.92 um in both
+pin names and directions            4,369 signal pins in both, and ``VDD`` and ``VSS`` in the abstract
+pin layer and rectangle             all 4,369 as placed in the final DEF
+supply pins                         all 72 VDD and 74 VSS straps of the DEF in the abstract's pins
+setup and hold, 1,164 inputs        view within 0.32 ps of the block at SS, TT and FF
+clock to output, 3,185 outputs      view within 0.56 ps of the block at SS, TT and FF
+==================================  ==========================================================================
+
+The Liberty views are timed in OpenSTA inside a wrapper, the block in the layout tool on its parasitics,
+one corner a session, with the same clock, loads and derates and every port timed from the clock edge at
+``clk``. The 18 outputs that the design holds constant and ``scan_en``, under case analysis, have no arc
+in either. Not compared: the GDS against the abstract (the GDS has its own dropped-layer check), the
+abstract's obstructions, the views' slew and capacitance tables away from zero slew, and the views in
+the shift mode, which are not written. The handed-over ``func.sdc`` was read once in OpenSTA with the
+handed-over netlist and SPEF at SS (runs/handoff-views.rst).
+
+Sign-off
+--------
+
+Run 7's whole sign-off ended in SIGNOFF OPEN, with 28 checks passed, nothing failed and the rtl check open
+on its pending row. Timing was checked in both modes at SS, TT and FF, on sign-off's own extraction.
+
+=================================================  ================================================
+covered                                            not covered
+=================================================  ================================================
+timing in ``func`` and ``shift`` at SS, TT, FF     the change of ``scan_en`` (case analysis in
+                                                   both modes), and capture at the core clock
+slew, capacitance and fanout                       crosstalk delay and noise, which no check
+                                                   of the sign-off covers
+static IR drop from the bump feed points           dynamic drop, electromigration (the kit gives
+                                                   no current limits)
+DRC with the kit's deck (114 of 567 windows        the windows that the deck did not draw, and
+judged), routing, LVS of the block                 LVS at chip level, which needs ``iprs_pg.v``
+gate-level simulation, equivalence of the final    the sign-off rtl check, for lack of memory,
+netlist (own check)                                with ``make equivalence-final`` in its place
+timing through the SRAM                            only on its typical view, with a 10% derate:
+                                                   estimates
+the flow's antenna check (no violation)            antenna rules in sign-off, and fault coverage
+                                                   of the scan test (not applicable on this kit
+                                                   and set-up)
+=================================================  ================================================

@@ -20,3 +20,6 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 
 runs/signoff.csv holds the main figures of run 7's whole sign-off, written by ``make signoff
 SIGNOFF_FLAGS=--record``; the sign-off ``record`` check compares later runs with it.
+
+runs/handoff-views.rst reads the hand-off views of run 7 back against its final layout, and lists what
+the seven-metal set-up script changes in the installed platform.
