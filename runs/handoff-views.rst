@@ -14,7 +14,7 @@ Views against the layout
 OpenSTA (``sta``) inside a wrapper against the block in the layout tool on its SPEF, one corner a
 session. Both sides take the functional clock, the case analysis on ``scan_en``, the 5 fF loads and the
 5% derates, have no port driver and no clock uncertainty, and time every port from the clock edge at
-``clk`` with propagated clocks. All 18 items passed::
+``clk`` with propagated clocks. All 21 items passed::
 
     PASS pin_shapes   4369 pins with layer and rectangle as placed, 0 differ
     pins by side and layer: east M4 2050, north M5 1121, south M5 66, west M4 1132
@@ -48,7 +48,7 @@ both::
 
     FAIL pin_shapes   4368 pins with layer and rectangle as placed, 1 differ, among them agg_data[0]
     FAIL setup/slow   setup: 1164 ports timed, block's largest 158.2 ps, largest view-block gap +20.00 ps at agg_data[1023]; 0 without an arc in the view, 0 with an arc only there, 1 over 1 ps
-    FAIL: 2 of 10 items
+    FAIL: 2 of 11 items
     check_views_damaged: the check failed the damaged input on each fault
 
 Constraints and parasitics

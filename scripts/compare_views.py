@@ -183,6 +183,10 @@ def read_timing(path):
 
 
 def compare_timing(block, view, corner, verdict):
+    strangers = sorted(set(view) - set(block))
+    verdict("ports/%s" % corner, not strangers and len(view) == len(block),
+            "%d ports in the block, %d in the view%s" % (len(block), len(view),
+                                                         ", only in the view " + " ".join(strangers[:5]) if strangers else ""))
     for kind in ("setup", "hold", "late", "early"):
         ports = sorted(name for name in block if kind in block[name])
         timed = [name for name in ports if block[name][kind] != "none"]
@@ -230,15 +234,18 @@ def main():
         print("%s %-12s %s" % ("PASS" if ok else "FAIL", item, detail), flush=True)
 
     os.makedirs(arguments.out, exist_ok=True)
+    if os.path.exists(os.path.join(arguments.out, "wrapper.v")):
+        os.remove(os.path.join(arguments.out, "wrapper.v"))
     try:
         compare_pins(os.path.join(arguments.views, "iprs.lef"), arguments.def_file, verdict)
     except Exception as error:
         verdict("pins", False, "could not run: %s" % error)
 
+    wrapper_path = os.path.join(arguments.out, "wrapper.v")
     for corner in arguments.corners:
         try:
-            wrapper_path = os.path.join(arguments.out, "wrapper.v")
-            wrapper(os.path.join(arguments.views, "iprs.v"), wrapper_path)
+            if not os.path.exists(wrapper_path):
+                wrapper(os.path.join(arguments.views, "iprs.v"), wrapper_path)
             block_path = os.path.join(arguments.out, "block_%s.txt" % corner)
             view_path = os.path.join(arguments.out, "view_%s.txt" % corner)
             common = {"PORT_TIMING_CORNER": corner}
