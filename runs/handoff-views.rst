@@ -118,6 +118,18 @@ simple cells, copied as a link). The script stops if a removed layer is still na
 is lost. Copies of the kit's LEF with an unterminated M6 block and with M8 named inside M5 each stopped
 it with exit 1.
 
+Clean build
+-----------
+
+``make handoff THREADS=4`` was run once in a fresh clone at commit e29295c, with the RTL of commit cfb1ebc
+(the realigner recode, after run 7), from synthesis to the hand-off folder. It took 19 min 3 s on the
+shared machine, of which 3 min 35 s went to the GDS merge, and wrote all ten files and ``MANIFEST``.
+``make check-views`` then passed all 21 items on that layout, with the largest gap 1.11 ps (clock to
+output, late, SS). That layout is not run 7 and none of its figures are used in the notes. Its die came
+out 208.116 by 268.92 um (55,967 um2), wider than run 7's 207.63 um and above the outline goal of
+55,836 um2, and its port registers lay within 35.2 ps of the mean at SS (flow, final report) against
+13.7 ps in run 7.
+
 Not checked
 -----------
 
