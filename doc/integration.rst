@@ -43,8 +43,8 @@ boxes, which changes no path.
 Sign-off extracts the layout once with the kit's one set of extraction rules and uses the result at SS,
 TT and FF alike, so one SPEF serves every corner. The handed-over SPEF is the flow's. It has no coupling
 capacitance (every coupling is grounded) and a total of 214.2 pF over the 89,979 nets, against 190.4 pF in
-sign-off's own extraction of run 7, so its timing is the more pessimistic: +53.2 ps of setup slack at SS
-in the flow against +67.6 ps in sign-off. The Liberty views were written on this SPEF.
+sign-off's own extraction of run 7, so its timing is the more pessimistic, with +53.2 ps of setup slack
+at SS in the flow against +67.6 ps in sign-off. The Liberty views were written on this SPEF.
 
 The block's SDC files (``constraints/func.sdc`` and ``constraints/shift.sdc``, which read
 ``constraints/ports.sdc``) set the port budgets against the mean clock arrival at the block's registers
@@ -52,7 +52,8 @@ through ``at_mean_arrival``, a procedure of the sign-off installation (``/opt/si
 procedure is not handed over. ``make handoff`` writes a copy of each mode instead, with ``ports.sdc``
 written in place and the budgets referenced to one register clock pin,
 ``g_slice[0].u_chain.unsupported_5$_DFF_P_/CLK``, the one nearest the mean arrival with SS, TT and FF
-loaded together. On run 7 it lies within 0.1 ps of the mean at each corner, and the copy sets propagated
+loaded together, which is chosen afresh for each layout. On run 7 it lies within 0.1 ps of the mean at
+each corner, and the copy sets propagated
 clocks, which the procedure did as a side effect. ``shift.sdc`` takes the clock out of the input list
 with ``delete_from_list``, a command of OpenSTA. The copies keep the port drivers and loads of the
 block's own timing. They are for timing the block alone, as sign-off did, from the handed-over netlist
