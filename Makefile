@@ -257,6 +257,14 @@ elaboration-size:
 
 .PHONY: elaboration-size
 
+# placed cells by origin: synthesized units, port buffers, clock tree, repair and hold cells
+COUNTED_LAYOUT ?= $(BUILD)/final/iprs.odb
+
+count-breakdown: $(COUNTED_LAYOUT)
+	CHECK_LAYOUT=$(COUNTED_LAYOUT) $(LAYOUT_RUN) scripts/count_breakdown.tcl
+
+.PHONY: count-breakdown
+
 # the README's layout picture, from the final GDS
 picture: $(BUILD)/final/iprs.gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/iprs.gds doc/layout.png

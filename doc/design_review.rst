@@ -160,3 +160,15 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - ``make reset-xcheck``: four-state run of the synthesized and placed netlists with exactly 12 reset
        cycles. On the placed netlist of run 4 every valid output is known and low from the 12th edge on,
        and unknown up to the 11th, as the specification derives.
+   * - DR-17
+     - serious
+     - The sign-off's rtl check elaborates the sources to gates without optimisation. The realigners
+       decoded each base-3 digit select with a 32-bit divider and modulo on the shift signal, so the l4
+       realigner alone elaborated to 5,500,880 cells (4 min 10 s, 11.3 GB) and the whole design was
+       killed for memory. The delay line's unpacked marker array, written from several gated clocks, was
+       read as a memory cell that no Liberty file describes.
+     - The digit selects come from a one-hot decode of the shift and constant masks, with the same
+       function. The marker stages are packed arrays and elaborate as registers.
+     - Run 8: ``make elaboration-size`` gives 206,946 cells for the whole design in 23 s and 0.3 GB, the
+       l4 realigner 13,544. The rtl check passes (6 of 6, 255 s, 1.6 GB). Bench 13 of 13, coverage 3 of
+       3, and the mutation check (30 of 30 and 20 of 20, 1.7 GB) pass on the changed sources.
