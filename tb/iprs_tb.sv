@@ -2989,6 +2989,17 @@ module iprs_tb;
       send_tagged(16'h8100, 5'd13, 1);
       stream.idle(1);
 
+      // the same from region 15: it ends in region 0 of the next word, whose region 1 holds the tpid value
+      v = new();
+      v.set(TRUNCATED_END, 1);
+      v.set(VLAN_COUNT, 1);
+      stream.align(1);
+      send(b, 5'd17, v, 16, 0, 15);
+      stream.current.data[8 * 8 +: 16] = 16'ha888;
+      stream.align(1);
+      send_tagged(16'h8100, 5'd17, 1);
+      stream.idle(1);
+
       // end without a start, alone and below a start
       word = stream.blank_word(1, 1);
       word.eop[5] = 1'b1;
