@@ -1,12 +1,14 @@
 EQCHECK_TOOL ?= eqcheck
 EQUIVALENCE_BUDGET ?= 600
 
-# A netlist against the reference that synthesis wrote: $(1) the netlist, $(2) the run folder. The
-# folder is resolved to its real path, since the tool refuses one behind a symbolic link.
-EQUIVALENCE_RUN = folder=$$(realpath -m $(2)) && \
-                  tclsh tools/eqcheck_prepare.tcl -synth $(BUILD)/synth -netlist $(1) -platform $(PLATFORM_DIR) \
-                      -run $$folder -threads $(THREADS) -budget $(EQUIVALENCE_BUDGET) && \
-                  cd $$folder && $(EQCHECK_TOOL) --config job.yaml
+# A netlist against the reference that synthesis wrote: $(1) the netlist, $(2) the run folder, $(3) the
+# synthesis folder that holds the reference. The run folder is resolved to its real path, since the tool
+# refuses one behind a symbolic link.
+EQUIVALENCE_AGAINST = folder=$$(realpath -m $(2)) && \
+                      tclsh tools/eqcheck_prepare.tcl -synth $(3) -netlist $(1) -platform $(PLATFORM_DIR) \
+                          -run $$folder -threads $(THREADS) -budget $(EQUIVALENCE_BUDGET) && \
+                      cd $$folder && $(EQCHECK_TOOL) --config job.yaml
+EQUIVALENCE_RUN = $(call EQUIVALENCE_AGAINST,$(1),$(2),$(BUILD)/synth)
 
 # exit code of a proved difference, and the log lines that give the verdict
 EQUIVALENCE_DIFFERENT := 1
@@ -32,3 +34,23 @@ equivalence-fails: $(BUILD)/place/iprs.odb
 	  echo "equivalence_damaged: exit $$status on the damaged netlist, $(EQUIVALENCE_DIFFERENT) expected"; exit 1; \
 	fi
 	@echo "equivalence_damaged: the damaged netlist was found different"
+
+# Survivors of the sign-off mutant draw that change no output. Each is written from the RTL and
+# synthesized, and its netlist is proved equal both to the RTL and to the mutant's own RTL, so that
+# synthesis cannot have removed the change.
+PROVED_MUTANTS := 21
+MUTANT_TARGETS := $(addprefix equivalence-mutant-,$(PROVED_MUTANTS))
+MUTANT_SYNTH = $(SYNTH_TOOL) tools/synth.tcl -files $(BUILD)/mutants/$(1)/rtl/files.f -platform $(PLATFORM_DIR) \
+               -out $(BUILD)/mutants/$(1)/synth -threads $(THREADS) -parse_depth $(PARSE_DEPTH)
+
+.PHONY: equivalence-mutants $(MUTANT_TARGETS)
+
+equivalence-mutants: $(MUTANT_TARGETS)
+
+$(MUTANT_TARGETS): equivalence-mutant-%: $(BUILD)/synth/iprs.v
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) tests/cases/mutant_rtl.py $* $(BUILD)/mutants/$*
+	$(call run,mutant_$*_synth,$(call MUTANT_SYNTH,$*))
+	$(call run,mutant_$*_against_rtl,$(call EQUIVALENCE_AGAINST,$(BUILD)/mutants/$*/synth/iprs.v,$(BUILD)/mutants/$*/against_rtl,$(BUILD)/synth))
+	$(call run,mutant_$*_against_own,$(call EQUIVALENCE_AGAINST,$(BUILD)/mutants/$*/synth/iprs.v,$(BUILD)/mutants/$*/against_own,$(BUILD)/mutants/$*/synth))
+	@echo "equivalence-mutant-$*: the mutant's netlist is equal to the RTL and to the mutant"
