@@ -26,11 +26,12 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(STAMPS)/plat
 all: place
 
 # A stage reruns when the content of its inputs changes: each sum file is rewritten only when the hash
-# of those contents and of the stage's variables differs from the one it holds.
+# of those contents and of the stage's variables differs from the one it holds. The new hash goes to a
+# file of the shell's own, because the parts of CI check the same stamps from make calls side by side.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo $(2); sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo $(2); sha256sum $(1); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # run a stage with its log and its wall time
@@ -218,19 +219,47 @@ clean:
 
 include scripts/checks.mk
 
-# what CI runs at every landing: the sources, the flow through placement and the checks on it
+# what CI runs at every landing
+# The sources' checks need no layout, so they run beside the flow through placement. Once the layout
+# is placed, the early sign-off, the equivalence proofs and the layout checks run side by side. Each part
+# writes its own log, printed whole when the part ends, and adds its wall time to the stage times.
 SIGNOFF ?= signoff
+SOURCE_CHECKS := lock,design,bench,coverage,mutants
+LAYOUT_PARTS := ci-equivalence ci-early ci-checks
+
+define ci_part
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "== ci $(1) started"
+	@start=$$(date +%s); \
+	( $(2) ) > $(LOGS)/ci_$(1).log 2>&1; status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	echo "ci_$(1) $$seconds s exit $$status" >> $(BUILD)/reports/times.txt; \
+	echo "== ci $(1), $$seconds s, exit $$status"; \
+	cat $(LOGS)/ci_$(1).log; \
+	exit $$status
+endef
 
 ci:
-	$(SIGNOFF) run signoff/iprs.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) place
-	$(MAKE) equivalence equivalence-fails
-	$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def
-	$(MAKE) check-layout check-layout-fails check-vt check-vt-fails check-grid check-grid-fails
-	$(MAKE) check-count check-count-fails check-insertion-fails
-	$(MAKE) scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
+	$(MAKE) -j 4 ci-sources $(LAYOUT_PARTS)
 
-.PHONY: ci
+# the same without the sources' checks
+ci-layout:
+	$(MAKE) -j 3 $(LAYOUT_PARTS)
+
+ci-sources:
+	$(call ci_part,sources,$(SIGNOFF) run signoff/iprs.toml --only $(SOURCE_CHECKS))
+
+ci-equivalence: $(BUILD)/place/iprs.odb
+	$(call ci_part,equivalence,$(MAKE) equivalence equivalence-fails)
+
+ci-early: $(BUILD)/place/iprs.odb
+	$(call ci_part,early,$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def)
+
+ci-checks: $(BUILD)/place/iprs.odb
+	$(call ci_part,checks,$(MAKE) check-layout check-layout-fails check-vt check-vt-fails check-grid check-grid-fails \
+	  check-count check-count-fails check-insertion-fails scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails)
+
+.PHONY: ci ci-layout ci-sources $(LAYOUT_PARTS)
 
 include scripts/scan.mk
 
