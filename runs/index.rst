@@ -23,3 +23,6 @@ SIGNOFF_FLAGS=--record``; the sign-off ``record`` check compares later runs with
 
 runs/handoff-views.rst reads the hand-off views of run 7 back against its final layout, and lists what
 the seven-metal set-up script changes in the installed platform.
+
+The record "Time of make ci" gives where the time of CI goes, before and after its parts
+were run side by side.
