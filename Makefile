@@ -247,13 +247,13 @@ ci-layout:
 	$(MAKE) -j 3 $(LAYOUT_PARTS)
 
 ci-sources:
-	$(call ci_part,sources,$(SIGNOFF) run signoff/iprs.toml --only $(SOURCE_CHECKS))
+	$(call ci_part,sources,$(SIGNOFF) run signoff/iprs.toml --only $(SOURCE_CHECKS) --out build/signoff/ci-sources)
 
 ci-equivalence: $(BUILD)/place/iprs.odb
 	$(call ci_part,equivalence,$(MAKE) equivalence equivalence-fails)
 
 ci-early: $(BUILD)/place/iprs.odb
-	$(call ci_part,early,$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def)
+	$(call ci_part,early,$(SIGNOFF) run signoff/iprs.toml --early $(BUILD)/place/iprs.def --out build/signoff/ci-early)
 
 ci-checks: $(BUILD)/place/iprs.odb
 	$(call ci_part,checks,$(MAKE) check-layout check-layout-fails check-vt check-vt-fails check-grid check-grid-fails \
