@@ -294,8 +294,13 @@ count-breakdown: $(COUNTED_LAYOUT)
 
 .PHONY: count-breakdown
 
-# the README's layout picture, from the final GDS
-picture: $(BUILD)/final/iprs.gds
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/iprs.gds doc/layout.png
+# the README's layout picture: units, macros and pins of the final DEF, with the cell sizes of the LEFs
+PICTURE_LAYOUT ?= $(BUILD)/final/iprs.def
+PICTURE_LEF ?= $(PLATFORM_DIR)/lef
+
+$(BUILD)/final/iprs.def: $(BUILD)/final/iprs.odb
+
+picture: $(PICTURE_LAYOUT) $(wildcard $(PICTURE_LEF)/*.lef) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_LAYOUT) $(PICTURE_LEF) doc/layout.png
 
 .PHONY: picture
