@@ -285,7 +285,12 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer_vertical -width $vertical_strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2 - $vertical_strap_width}] -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer_vertical] -cut_pitch $cut_pitch
+
+# The stacks from the rails to the M7 straps are single cuts of the kit's own vias. Arrays as wide as
+# the strap take a dozen M3 tracks and eight M5 tracks under every strap at every rail pair, which
+# overflowed the logic beneath.
+add_pdn_connect -grid core -layers [list M2 $strap_layer_vertical] -fixed_vias {VIA23 VIA34 VIA45 VIA56 VIA67} \
+    -max_columns 1
 
 # The M6 straps run parallel to the rails and form a grid of their own, joined to M7 only: pdngen
 # would else look for rail channels between them. Each strap lies on a rail of its own net, narrow
