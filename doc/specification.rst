@@ -449,8 +449,8 @@ pins                                                  count  edge               
 ``clk``                                               1      west, middle       M4
 ``hv0_*``                                             1,025  east, upper half   M4, or M6 between power straps
 ``hv1_*``                                             1,025  east, lower half   M4, or M6 between power straps
-``pd_*``                                              1,121  north, over the    M5, one a track
-                                                             channel pairs
+``pd_*``                                              1,121  north, centred on  M5, one a track
+                                                             each channel pair
 ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     66     south              M5
 ====================================================  =====  =================  ==============================
 

@@ -228,9 +228,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_north_layer -corne
     -min_distance 1 -min_distance_in_tracks
 
 # The agg_* and hv* pins are then spread evenly over their stretch of the edge, in the order that
-# place_pins chose, clear of the clock pin. The pd_* pins stay where place_pins put them, one a track
-# above the channel pairs that drive them: spread over the whole edge, their nets ran along the north
-# margin past the macros and overflowed there.
+# place_pins chose, clear of the clock pin.
 proc spread_pins {ports edge low high layer {gap_centre -1} {gap 0}} {
     global die_width die_height
     set order {}
@@ -261,10 +259,42 @@ proc spread_pins {ports edge low high layer {gap_centre -1} {gap 0}} {
 set pitch_agg [spread_pins $agg left $corner_keepout [expr {$band_bottom - $macro_halo}] $pin_layer_horizontal $middle 1.0]
 set pitch_hv0 [spread_pins $hv0 right [expr {$middle + $corner_keepout}] [expr {$die_height - $corner_keepout}] $pin_layer_horizontal]
 set pitch_hv1 [spread_pins $hv1 right $corner_keepout [expr {$middle - $corner_keepout}] $pin_layer_horizontal]
-set pd_xs {}
+
+# pd_* pins over their channels
+# place_pins leaves gaps among the pd_* pins and spills them past a channel's edge, mostly eastward,
+# and their nets then crowd the north margin where they leave the channel. The pins of each channel
+# are packed one an M5 track, in the order that place_pins chose, centred on the channel. Spread over
+# the whole edge, they overflowed the margin past the macros.
+set channel_centres {}
+foreach west $west_x east $east_x {
+    lappend channel_centres [expr {($west + $macro_width + $east) / 2}]
+}
+set groups {}
 foreach port $pd {
-    set box [lindex [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
-    lappend pd_xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set nearest 0
+    foreach centre $channel_centres index {0 1} {
+        if {abs($x - $centre) < abs($x - [lindex $channel_centres $nearest])} {
+            set nearest $index
+        }
+    }
+    dict lappend groups $nearest [list $x [$bterm getName]]
+}
+set north_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_north_layer]] getGridX]
+set north_pitch [expr {[lindex $north_tracks 1] - [lindex $north_tracks 0]}]
+set pd_xs {}
+dict for {index members} $groups {
+    set members [lsort -real -index 0 $members]
+    set centre [ord::microns_to_dbu [lindex $channel_centres $index]]
+    set first [expr {round(double($centre - [lindex $north_tracks 0]) / $north_pitch) - [llength $members] / 2}]
+    foreach member $members {
+        set x [ord::dbu_to_microns [expr {[lindex $north_tracks 0] + $first * $north_pitch}]]
+        place_pin -pin_name [lindex $member 1] -layer $pin_north_layer -location [list $x $die_height] -force_to_die_boundary
+        lappend pd_xs $x
+        incr first
+    }
 }
 set pd_xs [lsort -real $pd_xs]
 puts [format "floorplan: pin pitch agg %s um, hv0 %s um, hv1 %s um, pd from %.2f to %.2f um" \
