@@ -20,7 +20,7 @@ RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.f $(dir $(RTL_LIST))*.sv
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) $(STAMPS)/platform.sum
 
-.PHONY: all platform synth floorplan swap global stitch place cts route final gds views handoff clean check-layout check-layout-fails FORCE
+.PHONY: all platform synth floorplan swap global clock_gates stitch place cts route final gds views handoff clean check-layout check-layout-fails FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -93,9 +93,18 @@ $(BUILD)/global/global.odb: $(STAMPS)/global.sum
 
 global: $(BUILD)/global/global.odb
 
+# clock gate copies by region
+$(STAMPS)/clock_gates.sum: $(BUILD)/global/global.odb flow/clock_gates.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/global/global.odb flow/clock_gates.tcl $(LAYOUT_COMMON),$(THREADS))
+
+$(BUILD)/clock_gates/clock_gates.odb: $(STAMPS)/clock_gates.sum
+	$(call run,clock_gates,$(LAYOUT_RUN) flow/clock_gates.tcl)
+
+clock_gates: $(BUILD)/clock_gates/clock_gates.odb
+
 # scan stitching by location
-$(STAMPS)/stitch.sum: $(BUILD)/global/global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(BUILD)/global/global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(THREADS))
+$(STAMPS)/stitch.sum: $(BUILD)/clock_gates/clock_gates.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(BUILD)/clock_gates/clock_gates.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(THREADS))
 
 $(BUILD)/stitch/stitch.odb: $(STAMPS)/stitch.sum
 	$(call run,stitch,$(LAYOUT_RUN) flow/scan_stitch.tcl)

@@ -3,7 +3,7 @@ source flow/common.tcl
 set_thread_count $threads
 
 read_platform
-read_db $build/global/global.odb
+read_db $build/clock_gates/clock_gates.odb
 read_constraints constraints/func.sdc
 
 proc pin_net {block iterm name} {

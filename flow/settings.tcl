@@ -68,6 +68,17 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 
+# clock gate copies
+# The core is cut into regions, and each gate is copied once for every cluster of its registers in a
+# region. The copies drive their registers without a leaf buffer, so a cluster holds no more than a
+# strong gate can drive within the clock slew limit.
+set clock_region_columns 8
+set clock_region_rows 8
+set clock_cluster_least 8
+set clock_cluster_largest 48
+set clock_cluster_span 30
+set clock_free_driver BUFx4_ASAP7_75t_SL
+
 # scan
 set scan_chains 32
 set scan_clock_bands 4
