@@ -96,15 +96,43 @@ set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 # SLVT clock cells keep the insertion under its limit at the slow corner with the late derate.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 40
 set clock_trunk_spacing {M6:M7 *2}
 
+# region taps and leaves
+# Gates and ungated leaf drivers are sized, threshold flavour included, to one latency below the tap.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
+set clock_tap_loads 24
+set clock_slew_limit 50
+set clock_tap_cells {}
+foreach vt {SL L R} {
+    foreach size {2 3 4 6f 8 10 12f 16f} {
+        lappend clock_tap_cells BUFx${size}_ASAP7_75t_$vt
+    }
+}
+set clock_gate_cells {}
+foreach vt {SL L R} {
+    foreach size {1 2 3 4 5} {
+        lappend clock_gate_cells ICGx${size}_ASAP7_75t_$vt
+    }
+}
+set clock_free_drivers {}
+set clock_delay_cells {}
+foreach vt {SL L R} {
+    foreach size {3 4 6f} {
+        lappend clock_free_drivers BUFx${size}_ASAP7_75t_$vt
+    }
+    foreach size {2 3 4} {
+        lappend clock_delay_cells BUFx${size}_ASAP7_75t_$vt
+    }
+}
+
 # SRAM clock
-# The first guess of a tap's delay is its buffer and the wire to it, later tries learn the wire.
+# The first guess of a tap's delay is its buffer, its feed and the wire between, later tries learn
+# the wire.
 set sram_clock_advance 50
 set sram_tap_buffer BUFx12f_ASAP7_75t_SL
-set sram_tap_delay 25
+set sram_tap_delay 45
 set sram_tap_delay_per_um 0.6
 set sram_tap_tries 24
 set sram_tap_tolerance 6
