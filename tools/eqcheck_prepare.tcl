@@ -99,6 +99,10 @@ puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \[[join [lmap clock $clocks {string cat ' $clock '}] {, }]\]"
 puts $job "constants: {scan_en: 0}"
+# The layout copies each clock gate once per register cluster, and the latches of the copies may power
+# up unlike one another, a state that the reference with one gate lacks. The first clock tick is let
+# pass unseen, since each latch takes its enable in the low phase before that tick's rising edge.
+puts $job "settle_ticks: 1"
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $option(-threads)"
 puts $job "budget_wall_s: $option(-budget)"
