@@ -75,7 +75,7 @@ set routing_adjustment 0.25
 set clock_region_columns 8
 set clock_region_rows 8
 set clock_cluster_least 8
-set clock_cluster_largest 48
+set clock_cluster_largest 32
 set clock_cluster_span 30
 set clock_free_driver BUFx4_ASAP7_75t_SL
 
