@@ -21,8 +21,11 @@ proc origin {name master} {
     if {[string match HB* $master]} {
         return "added: hold delay cells"
     }
+    if {[string match ICG* $master] && [regexp {_r\d+_\d+_\d+$} $name]} {
+        return "added: clock gate copies"
+    }
     switch -glob -- $name {
-        clkbuf_* - sram_clock_tap_* { return "added: clock tree buffers" }
+        clkbuf_* - clock_* - sram_clock_* { return "added: clock tree buffers" }
         input* - output* { return "added: port buffers" }
         rebuffer* - load_slew* - remap* - split* - wire* - max_* - gain* - hold* - place* {
             return "added: repair buffers and restructured logic"
