@@ -164,9 +164,9 @@ foreach cluster [clusters_of [clock_sinks_of $clock_net]] {
     lassign $cluster key pins
     set suffix r[join $key _]_$drivers
     set delay [odb::dbInst_create $block $master clock_delay_$suffix]
-    set delayed [odb::dbNet_create $block clock_delay_$suffix]
+    set delayed [odb::dbNet_create $block clock_delay_${suffix}_out]
     set driver [odb::dbInst_create $block $master clock_free_$suffix]
-    set net [odb::dbNet_create $block clock_free_$suffix]
+    set net [odb::dbNet_create $block clock_free_${suffix}_out]
     $delayed setSigType CLOCK
     $net setSigType CLOCK
     [$delay findITerm A] connect $clock_net

@@ -58,7 +58,7 @@ foreach iterm [$clock_net getITerms] {
 proc clock_buffer {name cell x y input} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
@@ -369,7 +369,7 @@ dict for {name pins} $pairs {
     $tap setLocation [expr {round($x)}] [expr {round($y)}]
     $tap setPlacementStatus PLACED
     set feed [odb::dbInst_create $block $tap_master sram_clock_feed_$index]
-    set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block sram_clock_feed_${index}_out]
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
     [$tap findITerm A] connect $feed_net

@@ -4,7 +4,9 @@
 source flow/settings.tcl
 
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build/place/iprs.odb"}]
-set planned 50000
+# the specification's derivation in Sizes and margins, and the requirements' figure
+set planned 78000
+set required 50000
 
 proc finish {word item detail} {
     global layout
@@ -66,5 +68,5 @@ foreach inst [$block getInsts] {
 if {$cells == 0} {
     finish FAIL count "no placed cell, $unplaced unplaced instances"
 }
-finish PASS count [format "%d placed cells, %.2f times the planned %d, beside %d macros, %d taps, fill and decaps, %d unplaced" \
-    $cells [expr {double($cells) / $planned}] $planned $macros $physical $unplaced]
+finish PASS count [format "%d placed cells, %.2f times the planned %d and %.2f times the required %d, beside %d macros, %d taps, fill and decaps, %d unplaced" \
+    $cells [expr {double($cells) / $planned}] $planned [expr {double($cells) / $required}] $required $macros $physical $unplaced]
