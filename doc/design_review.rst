@@ -172,3 +172,58 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - Run 8: ``make elaboration-size`` gives 206,946 cells for the whole design in 23 s and 0.3 GB, the
        l4 realigner 13,544. The rtl check passes (6 of 6, 255 s, 1.6 GB). Bench 13 of 13, coverage 3 of
        3, and the mutation check (30 of 30 and 20 of 20, 1.7 GB) pass on the changed sources.
+   * - DR-18
+     - serious
+     - The clock structure from the data flow (gate copies per region cluster, an H-tree to region taps) was
+       read against the requirements before it was built. Ungated registers hung on the taps would see the
+       clock about 72 ps before the gated ones, one gate and one leaf tree earlier, and the port registers
+       among them would leave their budgets (73.7 ps from the mean on a probe, against 45.5 ps).
+     - Each region's ungated registers get a delay buffer and a leaf driver sized to a gate copy's latency
+       at SS and FF.
+     - Run 9: port registers within the budget (own insertion check, see the README). Before routing, the
+       ungated mean was 6.0 ps after the gated mean at SS and 3.3 ps at FF.
+   * - DR-19
+     - serious
+     - Leaf trees under the gate copies are not balanced with one another: on the probe their latencies
+       ran from 39.8 to 146.3 ps, clusters reached 470 registers, and one 39-register copy with 390 um of
+       wire set the insertion delay at 384.8 ps, over the 350 ps cap.
+     - Clusters are split until each holds at most 32 registers within 30 um, every copy and ungated
+       driver is sized to one latency below its tap, and each tap drives at most 24 loads.
+     - Run 9: insertion within 350 ps at SS and FF (own check). The spread of leaf means inside one tap
+       stays above 5 ps (median 8.4 ps at SS before routing), which is open.
+   * - DR-20
+     - serious
+     - The hold gain rests on the derate that shared clock path no longer carries: about 6 to 7 ps on a
+       pair inside one region, and nothing on pairs across the H-tree's upper branches. The go/no-go point
+       of 3,000 hold cells at the tree stage implies about 7% at the end, not the 5% aimed at.
+     - Go/no-go set at about 2,100 hold cells at the tree stage. The derate, the 8 ps hold uncertainty and
+       the 5 ps repair margin stay as they are.
+     - Run 9: 1,261 hold cells inserted at the tree stage against 7,071 with one gate a stage on the same
+       netlist, and 6,630 hold delay cells in the final layout (8.3% of placed cells, run 8: 16.4%). Global
+       and detailed routing add most of the rest, so the 5% aim is missed (signoff/pending).
+   * - DR-21
+     - minor
+     - The SRAM taps were timed at the slow corner only, and hung on one arm of the H-tree they would load
+       it and move every region below. At FF the advance is 25 to 34 ps.
+     - Each SRAM tap is fed from a buffer of its own beside a trunk driver, and the region taps are
+       balanced after the SRAM taps are hung.
+     - Run 9: SRAM hold met at FF with no hold buffer on an SRAM input net (flow and sign-off slack).
+   * - DR-22
+     - serious
+     - The equivalence check on a netlist with 1,308 gate copies against 59 gates in the RTL: copies of one
+       latch can power up unlike one another, a state that the RTL cannot reach, and the check ended with
+       no answer.
+     - The check lets the first clock tick pass unseen, since every latch takes its enable in the low
+       phase before the first rising edge. The functional reset lasts 12 cycles.
+     - ``make equivalence`` and ``make equivalence-final`` prove the placed and final netlists of run 9
+       equal after the first tick, and ``make equivalence-fails`` still fails the damaged netlist. The
+       sign-off's own equiv and rtl checks judge the final netlist without that allowance.
+   * - DR-23
+     - minor
+     - ``scan_en`` drives the test enable of every gate copy and every scan flip-flop, and both modes hold it
+       by case analysis, so its own switching is never timed.
+     - ``scan_en`` must change with the core clock stopped or slowed to the shift clock; the integration
+       notes state it. Scan stitching groups flip-flops by clock net, and the shift mode is timed at
+       10 ns.
+     - ``make scan-shift`` flushes all 32 chains on the final netlist. The ``scan_en`` tree reaches its
+       pins up to 1,175 ps after the port at SS (measured on run 7).

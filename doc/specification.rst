@@ -505,6 +505,19 @@ One tree is driven from ``clk``. Its trunk runs on M6 and M7 under a non-default
 to M5. The insertion delay is capped so that the chip can balance the block against the aggregator and
 match-action flip-flops that exchange data with it directly.
 
+The tree follows the data flow. Neighbouring pipeline stages lie side by side in each slice, and their
+registers hang on different clock gates. With one gate a stage, each gate drives a tree across the whole
+slice, the gated branches part near the root, and the 5% derate on the paths that two branches do not
+share outweighs a direct connection between flip-flops of neighbouring stages, which then needs a hold
+delay cell. The core is therefore divided into 8 by 8 regions, and each gate is copied once for every
+cluster of its registers in a region (at least 8 and at most 32 registers, spanning at most 30 um), placed
+at the cluster's centre on the same enable and ``scan_en``. An H-tree from the pin runs to taps in the
+regions that hold registers, at most 24 loads a tap. The gates of neighbouring stages in one region share
+the whole path down to their tap and part only at their own copies. The ungated registers of a region get
+a delay buffer and a leaf driver sized to the latency of a gate copy, so that gated and ungated registers
+see the clock together. The copies and the ungated leaves are made after the first global placement, so
+the placed netlist that the equivalence check proves already holds them.
+
 The SRAM clock pins are taken from a tap ahead of the register leaves and see the clock about 50 ps before
 the registers. The macros need 50 ps of hold on each of their 2,112 inputs (264 on each macro), and an
 early macro clock meets it with few hold buffers. The write paths pay the 50 ps from their setup slack, and
@@ -650,3 +663,33 @@ die                                         core plus a 1.08 um margin a side   
 
 The height is one row below 1.3 times the width, so that the SRAM band, flush with the north edge, puts
 every macro pin on an M4 track. The utilization at the floorplan is then 46.1%.
+
+Two changes to the RTL followed freeze, both because the sign-off's rtl check could not elaborate the
+sources: the realigners decode their digit selects from a one-hot shift, and the delay line keeps its
+marker stages in packed arrays (run 8). Neither changes the function. The netlist after them is placed in
+the frozen outline at 46.3%.
+
+Placed cell count
+-----------------
+
+The plan's first figure of about 50,000 placed instances counted the synthesized logic alone, and
+synthesis at ``PARSE_DEPTH`` 96, the bottom of its range, already gives more. The layout adds port
+buffers, the clock structure, timing repair and hold delay cells. The corrected plan takes the measured
+parts of run 9 and holds the hold delay cells at 5% of the placed cells.
+
+=========================================  =========================================  ===========
+item                                       derivation                                 cells
+=========================================  =========================================  ===========
+synthesized logic                          synthesis at ``PARSE_DEPTH`` 96, 24,023    58,790
+                                           flip-flops and 59 clock gates
+port buffers                               one on each buffered port bit              2,295
+clock gate copies and tree buffers         8 x 8 regions, clusters of 8 to 32         1,489
+                                           registers
+repair buffers and restructured logic      setup, slew and capacitance repair         11,576
+subtotal                                   sum of the four                            74,150
+hold delay cells                           5% of the total                            3,900
+planned placed cells                       74,150 / 0.95                              78,000
+=========================================  =========================================  ===========
+
+``make count-breakdown`` gives the placed cells of a layout by origin, and ``make check-count`` their
+ratio to this plan and to the requirements' 50,000.
