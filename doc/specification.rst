@@ -465,7 +465,8 @@ Power grid
 M1 and M2 carry the cell rails. The straps run horizontally on M6 and vertically on M7, and the straps of
 both rails together take at most 30% of the tracks of each of these layers. The remaining tracks carry the
 clock trunk, the long east-west buses and the pins. The SRAM supply pins are on M4 and are joined to the M7
-straps by via stacks.
+straps by via stacks. The cell rails are joined to the M7 straps at every rail pair by stacks of single
+cuts, each of which takes two or three tracks of M3 to M6 under its strap.
 
 The block is fed from bumps on M7. The bumps of each rail lie on a 50 um square array, and the arrays of
 the two rails are offset from each other by half a pitch in both directions. Each bump is a 16 um square
