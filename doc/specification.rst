@@ -511,8 +511,10 @@ registers hang on different clock gates. With one gate a stage, each gate drives
 slice, the gated branches part near the root, and the 5% derate on the paths that two branches do not
 share outweighs a direct connection between flip-flops of neighbouring stages, which then needs a hold
 delay cell. The core is therefore divided into 8 by 8 regions, and each gate is copied once for every
-cluster of its registers in a region (at least 8 and at most 32 registers, spanning at most 30 um), placed
-at the cluster's centre on the same enable and ``scan_en``. An H-tree from the pin runs to taps in the
+cluster of its registers in a region (at most 32 registers, spanning at most 30 um), placed at the
+cluster's centre on the same enable and ``scan_en``. A region's group of fewer than 8 registers joins the
+largest group of the same gate in a neighbouring region, where there is one; run 9 has clusters of 1 to 32
+registers, median 18. An H-tree from the pin runs to taps in the
 regions that hold registers, at most 24 loads a tap. The gates of neighbouring stages in one region share
 the whole path down to their tap and part only at their own copies. The ungated registers of a region get
 a delay buffer and a leaf driver sized to the latency of a gate copy, so that gated and ungated registers
@@ -684,7 +686,7 @@ item                                       derivation                           
 synthesized logic                          synthesis at ``PARSE_DEPTH`` 96, 24,023    58,790
                                            flip-flops and 59 clock gates
 port buffers                               one on each buffered port bit              2,295
-clock gate copies and tree buffers         8 x 8 regions, clusters of 8 to 32         1,489
+clock gate copies and tree buffers         8 x 8 regions, clusters of up to 32        1,489
                                            registers
 repair buffers and restructured logic      setup, slew and capacitance repair         11,576
 subtotal                                   sum of the four                            74,150
