@@ -6,10 +6,11 @@ One instance serves one port group, and the chip holds sixteen. These notes give
 receives and what the block expects at its boundary. The function and the ports are specified in
 *Paulownia-IPRS specification* and *Paulownia-IPRS interface*.
 
-Figures come from run 7 (commit 3225c34, recorded in runs/), from its sign-off, from the flow's reports or
-from the project's checks on its final layout. The clock tree and the power grid are still being
-reworked, so each table of their figures names the run and the source of every row, to be replaced
-row by row by a later run.
+Figures come from run 9 (commit fd42e52), built from a clean clone, from the flow's reports, from the
+project's checks on its final layout and from its hand-off views read back (runs/handoff-views.rst).
+Figures that only the sign-off command gives are still those of run 7 (commit 3225c34, recorded in
+runs/), and each table names the run and the source of every row. Run 9's sign-off figures are given in
+the results table of the README.
 
 Hand-off
 --------
@@ -41,30 +42,30 @@ Both netlists hold the filler and tap cells. These have no Liberty, so a timer r
 boxes, which changes no path.
 
 Sign-off extracts the layout once with the kit's one set of extraction rules and uses the result at SS,
-TT and FF alike, so one SPEF serves every corner. The handed-over SPEF is the flow's. It has no coupling
-capacitance (every coupling is grounded) and a total of 214.2 pF over the 89,979 nets, against 190.4 pF in
-sign-off's own extraction of run 7, so its timing is the more pessimistic, with +53.2 ps of setup slack
-at SS in the flow against +67.6 ps in sign-off. The Liberty views were written on this SPEF.
+TT and FF alike, so one SPEF serves every corner. The handed-over SPEF is the flow's. On run 9 it holds
+a total of 210.4 pF over the 84,982 nets and 1,097,564 coupling capacitances, against 187.8 pF and
+1,603,533 coupling capacitances in sign-off's own extraction of the same layout. Its timing is the more
+pessimistic. Run 7 had +53.2 ps of setup slack at SS in the flow against +67.6 ps in sign-off, and run 9
+has +44.1 ps in the flow. The Liberty views were written on this SPEF.
 
 The block's SDC files (``constraints/func.sdc`` and ``constraints/shift.sdc``, which read
 ``constraints/ports.sdc``) set the port budgets against the mean clock arrival at the block's registers
 through ``at_mean_arrival``, a procedure of the sign-off installation (``/opt/signoff/sdc.tcl``). That
 procedure is not handed over. ``make handoff`` writes a copy of each mode instead, with ``ports.sdc``
 written in place and the budgets referenced to one register clock pin,
-``g_slice[0].u_chain.unsupported_5$_DFF_P_/CLK``, the one nearest the mean arrival with SS, TT and FF
-loaded together, which is chosen afresh for each layout. On run 7 it lies within 0.1 ps of the mean at
-each corner, and the copy sets propagated
-clocks, which the procedure did as a side effect. ``shift.sdc`` takes the clock out of the input list
-with ``delete_from_list``, a command of OpenSTA. The copies keep the port drivers and loads of the
-block's own timing. They are for timing the block alone, as sign-off did, from the handed-over netlist
-and SPEF. At chip level the Liberty views stand in for them.
+``g_slice[0].u_chain.outer_l3_5[249]$_DFF_P_/CLK`` on run 9, the one nearest the mean arrival with SS,
+TT and FF loaded together, which is chosen afresh for each layout. It lies within 0.1 ps of the mean at
+each corner. The copy sets propagated clocks, which the procedure did as a side effect. ``shift.sdc``
+takes the clock out of the input list with ``delete_from_list``, a command of OpenSTA. The copies keep the
+port drivers and loads of the block's own timing. They are for timing the block alone, as sign-off did,
+from the handed-over netlist and SPEF. At chip level the Liberty views stand in for them.
 
 Pins
 ----
 
 Every signal pin is a rectangle at the die edge on a routing track, 0.084 um deep and 0.024 um wide on M4
 (0.024 by 0.084 um on M5). The abstract's pins were compared with the final DEF (Views as read back), and
-the table gives the DEF of run 7. Positions are from the block's lower left corner, in the R0 orientation.
+the table gives the DEF of run 9. Positions are from the block's lower left corner, in the R0 orientation.
 
 ==========================================  =====  ======  =====  ============================  =================
 pins                                        count  edge    layer  stretch                       pitch
@@ -74,45 +75,60 @@ pins                                        count  edge    layer  stretch       
 ``clk``                                     1      west    M4     y 134.46 um, the middle       --
 ``hv0_*``                                   1,025  east    M4     y 136.52 to 266.84 um         0.096 or 0.144 um
 ``hv1_*``                                   1,025  east    M4     y 2.08 to 132.40 um           0.096 or 0.144 um
-``pd_*``                                    1,121  north   M5     x 30.64 to 148.28 um, over    0.048 um (one
-                                                                  the SRAM channel pairs        track) mostly
-``rst_n``, ``scan_en``                      2      south   M5     x 57.37 and 99.95 um          --
-``scan_in``, ``scan_out``                   64     south   M5     x 1.98 to 205.02 um           0.48 um or more
-``VDD``, ``VSS``                            2      top     M1,    the grid as drawn: rails,     straps 6.48 um
-                                                           M2,    via landings on M5, straps    apart a rail
-                                                           M5 to  on M6 and M7
-                                                           M7
+``pd_*``                                    1,121  north   M5     x 30.88 to 60.06 um (609      0.048 um (one
+                                                                  pins) and x 121.26 to         track)
+                                                                  145.79 um (512), centred on
+                                                                  the two SRAM channels at
+                                                                  x 45.45 and 133.53 um
+``rst_n``, ``scan_en``                      2      south   M5     x 54.49 and 99.13 um          --
+``scan_in``, ``scan_out``                   64     south   M5     x 1.98 to 203.58 um           0.48 um or more
+``VDD``, ``VSS``                            2      top     M1     the grid as drawn: rails on   straps 6.48 um
+                                                           to M7  M1 and M2, single-cut via     apart a rail
+                                                                  landings on M3 to M6, straps
+                                                                  on M6 and M7
 ==========================================  =====  ======  =====  ============================  =================
 
-The specification allows ``agg_*`` and ``hv*`` pins on M6 between power straps. Run 7 needed none.
+The specification allows ``agg_*`` and ``hv*`` pins on M6 between power straps. Run 9 needs none.
 
 Clock
 -----
 
-``clk`` drives one tree inside the block. Every port register launches or captures on the rising edge,
-and the port budgets of *Paulownia-IPRS specification*, section "Timing", count from the mean clock
-arrival at the block's registers, not from the ``clk`` pin. The chip tree balances the block against the
-aggregator and match-action flip-flops that exchange data with it directly: the clock must reach those
-flip-flops together with the block's mean register arrival, that is, reach the ``clk`` pin earlier by the
-mean arrival in the table. The block meets hold for any delay outside of zero or more from that arrival.
+``clk`` drives one tree inside the block, built from the data flow as *Paulownia-IPRS specification*,
+section "Clock tree", describes. On run 9 an H-tree of 22 trunk buffers runs from the pin to 89 region
+taps. Below the taps hang 1,308 copies of the netlist's 59 clock gates, one for each cluster of a gate's
+registers in a region, and 31 leaf drivers for the ungated registers. The eight SRAM clock pins are
+driven in pairs by four taps, each fed through a buffer of its own from the trunk. All of this lies
+inside the block and changes nothing at its boundary. Each copy takes the enable and ``scan_en`` of its
+original, so the delivered netlist holds 1,367 clock gates where the RTL has 59, which an equivalence
+check at chip level must expect.
+
+Every port register launches or captures on the rising edge, and the port budgets of *Paulownia-IPRS
+specification*, section "Timing", count from the mean clock arrival at the block's registers, not from
+the ``clk`` pin. The chip tree balances the block against the aggregator and match-action flip-flops that
+exchange data with it directly: the clock must reach those flip-flops together with the block's mean
+register arrival, that is, reach the ``clk`` pin earlier by the mean arrival in the table. The block meets
+hold for any delay outside of zero or more from that arrival.
 
 =============================================  ===========================  =====  ======================
 figure                                         value                        run    source
 =============================================  ===========================  =====  ======================
-mean register arrival, SS / TT / FF            268.7 / 206.8 / 174.3 ps     7      ``make handoff``
-largest insertion delay, SS / FF               290.7 / 191.1 ps             7      ``make check-insertion``
-port registers from the mean, SS and FF        within 10.6 ps               7      ``make check-insertion``
-skew over every register, SS / FF              75.5 / 48.1 ps               7      flow, final report
-SRAM clock ahead of the mean, SS               52.4 to 58.5 ps              7      flow, final report
-SRAM clock ahead of the mean, FF               26.7 to 33.8 ps              7      flow, final report
-clock tree path of the views, min / max, SS    189.8 / 275.6 ps             7      ``iprs_ss.lib``
-clock tree path of the views, min / max, TT    150.6 / 213.2 ps             7      ``iprs_tt.lib``
-clock tree path of the views, min / max, FF    130.3 / 182.7 ps             7      ``iprs_ff.lib``
+mean register arrival, SS / TT / FF            248.0 / 194.5 / 166.3 ps     9      ``make handoff``
+largest insertion delay, SS / FF               282.2 / 184.8 ps             9      ``make check-insertion``
+port registers from the mean, SS / FF          within 20.8 / 12.6 ps        9      ``make check-insertion``
+port registers from the mean, SS / FF          within 4.7 / 6.7 ps          9      flow, final report
+skew over every register, SS / FF              72.5 / 46.2 ps               9      flow, final report
+SRAM clock ahead of the mean, SS               48.1 to 54.8 ps              9      flow, final report
+SRAM clock ahead of the mean, FF               29.5 to 37.1 ps              9      flow, final report
+clock tree path of the views, min / max, SS    173.0 / 256.0 ps             9      ``iprs_ss.lib``
+clock tree path of the views, min / max, TT    138.1 / 200.1 ps             9      ``iprs_tt.lib``
+clock tree path of the views, min / max, FF    119.0 / 172.3 ps             9      ``iprs_ff.lib``
 =============================================  ===========================  =====  ======================
 
-The insertion limit is 350 ps at every corner. The SRAM clock advance serves the macros' hold on their
-inputs and does not reach the ports. The clock tree path figures are the rising edge at zero slew on
-``clk``, without a driver on the pin.
+The insertion limit is 350 ps at every corner. ``make check-insertion`` times the clock on wires
+estimated from the placement and counts 4,311 port registers. The flow's final report times it on the
+extracted SPEF, as the views and the mean arrival are, and counts 4,364. The SRAM clock advance serves
+the macros' hold on their inputs and does not reach the ports. The clock tree path figures are the rising
+edge at zero slew on ``clk``, without a driver on the pin.
 
 The views count every arc from the ``clk`` pin and are meant for propagated clocks. With an ideal clock,
 OpenSTA subtracts the view's clock tree path from its arcs (shown as "macro clock tree delay"), as if the
@@ -120,27 +136,27 @@ block's registers were clocked at the ideal edge, and the figures below no longe
 clock uncertainty, which the chip sets for its own paths. Their delay arcs (clock to output) carry no
 derate, while their setup and hold already hold the block's internal derate. The chip must therefore
 derate the instance's delay arcs as its other cells (5% late and early in the block's own timing).
-Without that, clock to output reads 5% short on late paths and 5% long on early ones (at SS,
-``hv0_data[1023]`` reads 368.5 ps late and 347.7 ps early against the block's 386.7 and 330.5 ps).
+Without that, clock to output reads 5% short on late paths and 5% long on early ones (on run 7's views at
+SS, ``hv0_data[1023]`` read 368.5 ps late and 347.7 ps early against the block's 386.7 and 330.5 ps).
 
-The figures below are the extremes over each group of ports, as the views give them at zero input slew
-and 5 fF on each output, with propagated clocks and the 5% derate on the view's delay arcs. A negative
-setup allows the data after the clock edge at ``clk``.
+The figures below are the extremes over each group of ports, as run 9's views give them at zero input
+slew and 5 fF on each output, with propagated clocks and the 5% derate on the view's delay arcs
+(``make check-views``). A negative setup allows the data after the clock edge at ``clk``.
 
 ==========  ======  ================  ================  ====================  ====================
 ports       corner  setup, largest    hold, largest     clock to output,      clock to output,
                                                         late, largest         early, least
 ==========  ======  ================  ================  ====================  ====================
-``agg_*``   SS      158.2 ps          174.8 ps          --                    --
-``agg_*``   TT      78.9 ps           144.0 ps          --                    --
-``agg_*``   FF      34.8 ps           131.1 ps          --                    --
-``rst_n``   SS      -79.4 ps          183.2 ps          --                    --
-``rst_n``   FF      -79.8 ps          136.6 ps          --                    --
-``hv*``     SS      --                --                610.9 ps              326.9 ps
-``hv*``     TT      --                --                441.1 ps              245.0 ps
-``hv*``     FF      --                --                344.3 ps              201.1 ps
-``pd_*``    SS      --                --                605.5 ps              342.5 ps
-``pd_*``    FF      --                --                339.5 ps              212.2 ps
+``agg_*``   SS      181.1 ps          178.2 ps          --                    --
+``agg_*``   TT      99.5 ps           145.0 ps          --                    --
+``agg_*``   FF      52.9 ps           130.7 ps          --                    --
+``rst_n``   SS      -67.6 ps          166.2 ps          --                    --
+``rst_n``   FF      -70.6 ps          127.0 ps          --                    --
+``hv*``     SS      --                --                643.7 ps              295.8 ps
+``hv*``     TT      --                --                456.6 ps              229.4 ps
+``hv*``     FF      --                --                352.0 ps              193.0 ps
+``pd_*``    SS      --                --                562.3 ps              300.3 ps
+``pd_*``    FF      --                --                310.0 ps              193.3 ps
 ==========  ======  ================  ================  ====================  ====================
 
 The hold figures are large because the budgets count from the mean register arrival: the chip's
@@ -199,23 +215,24 @@ invert its data. The test program takes each chain's order and inversions from t
 =====================================  ==========================================  =====  =====================
 item                                   value                                       run    source
 =====================================  ==========================================  =====  =====================
-chains                                 32, between ``scan_in`` and ``scan_out``    7      ``make check-layout``
-chain length                           750 or 751 flip-flops                       7      ``make check-layout``
+chains                                 32, between ``scan_in`` and ``scan_out``    9      ``make check-layout``
+chain length                           750 or 751 flip-flops                       9      ``make check-layout``
 shift clock                            100 MHz on ``clk``, asynchronous to the     --     constraints
                                        core clock
 port budgets in shift                  half the scan period (5 ns) outside, every  --     constraints
                                        port
 shift setup slack, SS                  +4.527 ns                                   7      sign-off
-``scan_en`` to the 24,082 SE pins      up to 1,175 ps at SS, 585 ps at FF, no      7      runs/handoff-views.rst
+``scan_en`` to the 25,390 SE pins      up to 1,442 ps at SS, 733 ps at FF, no      9      runs/handoff-views.rst
                                        derate
 =====================================  ==========================================  =====  =====================
 
-``scan_en`` selects the scan inputs of the flip-flops and is also the test enable of every clock gate, so
-all gated registers are clocked during shift. It is held by case analysis in both modes (0 in ``func``,
-1 in ``shift``), so no timing check covers its change. At SS a change of ``scan_en`` one core cycle
-before a clock edge misses setup at the farthest flip-flop by 82 ps, without derate or uncertainty, so
-it must change while the clock is stopped or slowed to the shift clock. A capture at the core clock
-right after shift is not supported. ``scan_en`` must be low in functional operation.
+``scan_en`` selects the scan inputs of the 24,023 flip-flops and is also the test enable of every clock
+gate, the 1,308 copies included, so all gated registers are clocked during shift. It is held by case
+analysis in both modes (0 in ``func``, 1 in ``shift``), so no timing check covers its change. At SS a
+change of ``scan_en`` one core cycle before a clock edge misses setup by 448 ps at the farthest clock gate
+and by 258 ps at the farthest flip-flop, without derate or uncertainty, so it must change while the clock
+is stopped or slowed to the shift clock. A capture at the core clock right after shift is not supported.
+``scan_en`` must be low in functional operation.
 
 The views are written in the functional mode only. They hold no arc for ``scan_en``, and shift timing at
 chip level is taken from the netlist, the SPEF and ``shift.sdc``.
@@ -255,14 +272,15 @@ figure                               value                            run    sou
 ===================================  ===============================  =====  =================================
 static IR drop, VDD                  18.6 mV (2.66%), limit 21 mV     7      sign-off
 static IR drop, VSS                  18.1 mV (2.58%), limit 21 mV     7      sign-off
-feed points, VDD / VSS               139 / 164                        7      sign-off
+feed points, VDD / VSS               139 / 164                        9      floorplan, ``power.sources``
 power at TT on the bench workload    156.1 mW                         7      sign-off, estimate
 SRAM power, each of eight            about 9 mW, 6 mW planned         3      sign-off power analysis, estimate
-M6 / M7 tracks taken by straps       17.7% / 24.4%, limit 30%         7      ``make check-grid``
+M6 / M7 tracks taken by straps       14.8% / 24.4%, limit 30%         9      ``make check-grid``
 ===================================  ===============================  =====  =================================
 
-The drop and power rest on the SRAM's Liberty power, which the kit gives at the typical corner only, and
-are estimates.
+The drop and power above are run 7's. Run 9 joins the rails to the M7 straps by single-cut via stacks,
+and its sign-off drop and power are given in the results table of the README. The drop and power rest on
+the SRAM's Liberty power, which the kit gives at the typical corner only, and are estimates.
 
 Metal stack
 -----------
@@ -299,18 +317,18 @@ since no wire lies above M7.
 Views as read back
 ------------------
 
-``make check-views`` reads the hand-off views as the chip would, and fails if any item differs. On run 7's
+``make check-views`` reads the hand-off views as the chip would, and fails if any item differs. On run 9's
 final layout every item passed.
 
 ==================================  ==========================================================================
-compared                            result on run 7
+compared                            result on run 9
 ==================================  ==========================================================================
 abstract size against the die       207.63 x 268.92 um in both
 pin names and directions            4,369 signal pins in both, and ``VDD`` and ``VSS`` in the abstract
 pin layer and rectangle             all 4,369 as placed in the final DEF
 supply pins                         all 72 VDD and 74 VSS straps of the DEF in the abstract's pins
-setup and hold, 1,164 inputs        view within 0.32 ps of the block at SS, TT and FF
-clock to output, 3,185 outputs      view within 0.56 ps of the block at SS, TT and FF
+setup and hold, 1,164 inputs        view within 0.43 ps of the block at SS, TT and FF
+clock to output, 3,185 outputs      view within 0.98 ps of the block at SS, TT and FF
 ==================================  ==========================================================================
 
 The Liberty views are timed in OpenSTA inside a wrapper, the block in the layout tool on its parasitics,
