@@ -121,7 +121,7 @@ FF      25,390              733.4 ps at the same clock gate             +254.2 p
 
 The latest pins are ``g_slice[0].u_chain.g_stage[4].u_gate.u_cell_r1_5_74/SE`` (``ICGx5_ASAP7_75t_R``) and
 ``g_slice[1].u_vector.side_7[11]$_DFF_P_/SE``. At SS 851 of the clock gates' SE pins see ``scan_en`` later
-than 909 ps. The path to the latest pin passes 17 buffers and inverters, all placed by the repair on
+than 909 ps. The path to the latest pin passes 16 buffers and inverters, all placed by the repair on
 the ``scan_en`` net. On run 7 the net reached 24,082 SE pins (59 clock gates) by 1,175.3 ps at SS and
 585.3 ps at FF, and missed a 909 ps period by 82.4 ps.
 
