@@ -80,3 +80,17 @@ adds nothing to the total.
 The mutant check of this run caught 27 of 30 mutants over all modules, against 28 of 30 at 078ba3e,
 with the bar at 85%. The new survivor lies in the realigner's one-hot select
 (rtl/iprs_realign.sv, line 66). The check still cannot use its proof model, for the reason above.
+
+The delay line's marker stages became packed arrays in the next commit, and the proof model is read since.
+From then on the mutant check catches 30 of 30 and proves the other 3 equivalent, the realigner select
+among them (run 8).
+
+At commit e3aae47, with the clock gate copies in the flow, ``.ci/run`` took 11 min 27 s on a clean clone
+and exited 0, while a whole sign-off ran beside it:
+
+.. code-block:: text
+
+    ci_sources 284 s exit 0
+    ci_checks 120 s exit 0
+    ci_equivalence 494 s exit 0
+    ci_early 522 s exit 0

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something, with its record. WNS is the worst setup slack at SS (0.63 V, 100 C):
-with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5 and 7 from sign-off, runs
-4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route overflow against the adjusted
+with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5, 7, 8 and 9 from
+sign-off, runs 4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route overflow against the adjusted
 capacity, DRC the router's violations, and area the design area that the flow reports.
 
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
@@ -16,12 +16,15 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 5      8791695   sign-off (whole)     +32.4     0           +8.8    159       0      90,963       27,483      r05-power-feed.rst
 6      4a8b626   sign-off (partial)   +24.6     0           +10.0   103       0      92,327       27,622      r06-m7-width.rst
 7      3225c34   sign-off (whole)     +67.6     0           +9.3    27        0      91,054       27,574      r07-north-pins.rst
+8      05d3766   GDS, sign-off        +53.9     0           +9.2    14        0      91,513       --          r08-rtl-elaboration.rst
+                 (timing only)
+9      fd42e52   sign-off (whole)     R9WNS     0           R9HOLD  7         0      86,041       27,362      r09-region-clock.rst
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
-runs/signoff.csv holds the main figures of run 7's whole sign-off, written by ``make signoff
+runs/signoff.csv holds the main figures of run 9's whole sign-off, written by ``make signoff
 SIGNOFF_FLAGS=--record``; the sign-off ``record`` check compares later runs with it.
 
-runs/handoff-views.rst reads the hand-off views of run 7 back against its final layout, and lists what
+runs/handoff-views.rst reads the hand-off views of run 9 back against its final layout, and lists what
 the seven-metal set-up script changes in the installed platform.
 
 The record "Time of make ci" gives where the time of CI goes, before and after its parts

@@ -83,7 +83,10 @@ mutants         pass: 30 of 30 caught (3 others proved equivalent) and 20 of 20,
 
 A whole sign-off was started on this layout and stopped after 18 minutes, when the shell that ran it was
 restarted. By then lock, rebuilt, size, design, structure, bench, equiv, crossings, rtl (526 s), grid,
-coverage, placement and lvs had passed; the rest did not run to a verdict.
+coverage, placement and lvs had passed; the rest did not run to a verdict. The timing checks then ran
+alone (``--only slack,electrical,clocks,corners,parasitics``): slack, electrical, corners and parasitics
+passed, with setup +53.9 ps at SS and hold +30.0 ps at SS and +9.2 ps at FF in the functional mode. The
+clocks check was stopped unfinished after an hour, when the layout was rebuilt for run 9.
 
 Flow figures
 ------------
@@ -126,8 +129,8 @@ total                                        85,389
 What failed or went unchecked
 -----------------------------
 
-* The whole sign-off did not finish on this layout (see above); slack, electrical, ir, drc, routing,
-  gatesim and power were not judged on it.
+* The whole sign-off did not finish on this layout (see above); clocks, ir, drc, routing, gatesim and
+  power were not judged on it.
 * The SLVT share rose from 8.9% to 14.3%, still under the 25% limit; the paths that took it were not
   traced.
 * Global-route overflow of 14 tracks and 14,028 hold delay cells remain.
