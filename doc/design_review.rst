@@ -225,5 +225,6 @@ DR-13 to DR-16; for these the design as it stood was tested first and changed on
      - ``scan_en`` must change with the core clock stopped or slowed to the shift clock; the integration
        notes state it. Scan stitching groups flip-flops by clock net, and the shift mode is timed at
        10 ns.
-     - ``make scan-shift`` flushes all 32 chains on the final netlist. The ``scan_en`` tree reaches its
-       pins up to 1,175 ps after the port at SS (measured on run 7).
+     - ``make scan-shift`` flushes all 32 chains on the final netlist of run 9. There ``scan_en`` reaches
+       its 25,390 pins up to 1,442 ps after the port at SS (1,175 ps on run 7), through buffers that repair
+       added, not a tree built for it; that is open.

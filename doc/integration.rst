@@ -8,9 +8,8 @@ receives and what the block expects at its boundary. The function and the ports 
 
 Figures come from run 9 (commit fd42e52), built from a clean clone, from the flow's reports, from the
 project's checks on its final layout and from its hand-off views read back (runs/handoff-views.rst).
-Figures that only the sign-off command gives are still those of run 7 (commit 3225c34, recorded in
-runs/), and each table names the run and the source of every row. Run 9's sign-off figures are given in
-the results table of the README.
+Figures that only the sign-off command gives come from run 9's sign-off, except where a row names run 7
+(commit 3225c34), and each table names the run and the source of every row.
 
 Hand-off
 --------
@@ -221,7 +220,7 @@ shift clock                            100 MHz on ``clk``, asynchronous to the  
                                        core clock
 port budgets in shift                  half the scan period (5 ns) outside, every  --     constraints
                                        port
-shift setup slack, SS                  +4.527 ns                                   7      sign-off
+shift setup slack, SS                  +4.530 ns                                   9      sign-off
 ``scan_en`` to the 25,390 SE pins      up to 1,442 ps at SS, 733 ps at FF, no      9      runs/handoff-views.rst
                                        derate
 =====================================  ==========================================  =====  =====================
@@ -270,17 +269,18 @@ at chip level.
 ===================================  ===============================  =====  =================================
 figure                               value                            run    source
 ===================================  ===============================  =====  =================================
-static IR drop, VDD                  18.6 mV (2.66%), limit 21 mV     7      sign-off
-static IR drop, VSS                  18.1 mV (2.58%), limit 21 mV     7      sign-off
+static IR drop, VDD                  21.3 mV (3.05%), limit 21 mV     9      sign-off, fails
+static IR drop, VSS                  22.0 mV (3.14%), limit 21 mV     9      sign-off, fails
 feed points, VDD / VSS               139 / 164                        9      floorplan, ``power.sources``
 power at TT on the bench workload    156.1 mW                         7      sign-off, estimate
 SRAM power, each of eight            about 9 mW, 6 mW planned         3      sign-off power analysis, estimate
 M6 / M7 tracks taken by straps       14.8% / 24.4%, limit 30%         9      ``make check-grid``
 ===================================  ===============================  =====  =================================
 
-The drop and power above are run 7's. Run 9 joins the rails to the M7 straps by single-cut via stacks,
-and its sign-off drop and power are given in the results table of the README. The drop and power rest on
-the SRAM's Liberty power, which the kit gives at the typical corner only, and are estimates.
+Run 9 joins the rails to the M7 straps by single-cut via stacks, and its drop exceeds the limit at the
+tops of the two channels, where the ``pd_*`` output buffers sit (run 7, with stacks of two-cut arrays:
+2.66% and 2.58%). The block is not signed off until that is mended. The drop and power rest on the SRAM's
+Liberty power, which the kit gives at the typical corner only, and are estimates.
 
 Metal stack
 -----------
@@ -342,8 +342,10 @@ handed-over netlist and SPEF at SS (runs/handoff-views.rst).
 Sign-off
 --------
 
-Run 7's whole sign-off ended in SIGNOFF OPEN, with 28 checks passed, nothing failed and the rtl check open
-on its pending row. Timing was checked in both modes at SS, TT and FF, on sign-off's own extraction.
+Run 9's whole sign-off was stopped before its verdict line. The ir check failed on both rails, 22 checks
+passed, the rtl check among them, and clocks, sdc, constrained, exceptions, routing, goals, levels,
+faults and record were not judged. Timing was checked in both modes at SS, TT and FF, on sign-off's own
+extraction.
 
 =================================================  ================================================
 covered                                            not covered
@@ -356,8 +358,8 @@ static IR drop from the bump feed points           dynamic drop, electromigratio
                                                    no current limits)
 DRC with the kit's deck (114 of 567 windows        the windows that the deck did not draw, and
 judged), routing, LVS of the block                 LVS at chip level, which needs ``iprs_pg.v``
-gate-level simulation, equivalence of the final    the sign-off rtl check, for lack of memory,
-netlist (own check)                                with ``make equivalence-final`` in its place
+gate-level simulation, equivalence of the final    the first clock tick after power-up, in the
+netlist with the RTL (rtl and equiv)               project's own equivalence targets only
 timing through the SRAM                            only on its typical view, with a 10% derate:
                                                    estimates
 the flow's antenna check (no violation)            antenna rules in sign-off, and fault coverage

@@ -18,10 +18,10 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 7      3225c34   sign-off (whole)     +67.6     0           +9.3    27        0      91,054       27,574      r07-north-pins.rst
 8      05d3766   GDS, sign-off        +53.9     0           +9.2    14        0      91,513       --          r08-rtl-elaboration.rst
                  (timing only)
-9      fd42e52   sign-off (whole)     R9WNS     0           R9HOLD  7         0      86,041       27,362      r09-region-clock.rst
+9      fd42e52   sign-off (stopped)   +56.2     0           +7.7    7         0      86,041       27,362      r09-region-clock.rst
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
-runs/signoff.csv holds the main figures of run 9's whole sign-off, written by ``make signoff
+runs/signoff.csv holds the main figures of run 7's whole sign-off, written by ``make signoff
 SIGNOFF_FLAGS=--record``; the sign-off ``record`` check compares later runs with it.
 
 runs/handoff-views.rst reads the hand-off views of run 9 back against its final layout, and lists what
