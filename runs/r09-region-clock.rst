@@ -168,7 +168,7 @@ Sign-off on this layout
 -----------------------
 
 The whole sign-off ran on this layout in both modes at every corner (``-j 4``) and was stopped after
-2 h 25 min, before its verdict line, so that the session could land. By then 22 checks had passed, ir
+2 h 13 min, before its verdict line, so that the session could land. By then 22 checks had passed, ir
 had failed on both rails by a small margin, and frozen and antenna were not applicable. Its timing audit,
 which runs on one core for each mode, had covered about a quarter of the 4,349 ports at SS, and clocks,
 sdc, constrained, exceptions, routing, goals, levels, faults and record had no verdict. The run was made
