@@ -514,9 +514,9 @@ delay cell. The core is therefore divided into 8 by 8 regions, and each gate is 
 cluster of its registers in a region (at most 32 registers, spanning at most 30 um), placed at the
 cluster's centre on the same enable and ``scan_en``. A region's group of fewer than 8 registers joins the
 largest group of the same gate in a neighbouring region, where there is one; run 9 has clusters of 1 to 32
-registers, median 18. An H-tree from the pin runs to taps in the
-regions that hold registers, at most 24 loads a tap. The gates of neighbouring stages in one region share
-the whole path down to their tap and part only at their own copies. The ungated registers of a region get
+registers, median 18. An H-tree from the pin runs to taps in the regions that hold registers, at most 24
+loads a tap. The gates of neighbouring stages in one region share the whole path down to their tap and
+part only at their own copies. The ungated registers of a region get
 a delay buffer and a leaf driver sized to the latency of a gate copy, so that gated and ungated registers
 see the clock together. The copies and the ungated leaves are made after the first global placement, so
 the placed netlist that the equivalence check proves already holds them.
@@ -675,8 +675,8 @@ the frozen outline at 46.3%.
 Placed cell count
 -----------------
 
-The plan's first figure of about 50,000 placed instances counted the synthesized logic alone, and
-synthesis at ``PARSE_DEPTH`` 96, the bottom of its range, already gives more. The layout adds port
+The first figure of about 50,000 placed instances rested on an estimate of the synthesized logic alone,
+and synthesis at ``PARSE_DEPTH`` 96, the bottom of its range, already gives more. The layout adds port
 buffers, the clock structure, timing repair and hold delay cells. The corrected plan takes the measured
 parts of run 9 and holds the hold delay cells at 5% of the placed cells.
 
