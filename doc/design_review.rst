@@ -8,6 +8,8 @@ that covers the finding and says whether it has run. The shorter pipeline that f
 synthesis was reviewed the same way, from the requirements, the plan and the specification alone, and its
 findings are DR-10 to DR-12. A second reading of the plan and the requirements alone gave DR-12 again and
 DR-13 to DR-16; for these the design as it stood was tested first and changed only where a case failed.
+DR-17 comes from the sign-off's rtl check after freeze, and DR-18 to DR-23 from a reading of the clock
+structure plan against the requirements before the structure was built.
 
 .. list-table::
    :header-rows: 1
