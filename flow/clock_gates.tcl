@@ -7,28 +7,6 @@ read_db $build/global/global.odb
 read_constraints constraints/func.sdc
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set region_width [expr {double([$core dx]) / $clock_region_columns}]
-set region_height [expr {double([$core dy]) / $clock_region_rows}]
-
-proc region_of {iterm} {
-    global core region_width region_height clock_region_columns clock_region_rows
-    lassign [[$iterm getInst] getLocation] x y
-    set column [expr {min($clock_region_columns - 1, max(0, int(($x - [$core xMin]) / $region_width)))}]
-    set row [expr {min($clock_region_rows - 1, max(0, int(($y - [$core yMin]) / $region_height)))}]
-    return [list $column $row]
-}
-
-proc centroid {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
 
 # A cluster over the largest size or span is halved across its longer side until every part fits.
 proc split_cluster {pins} {
@@ -61,7 +39,7 @@ proc clusters_of {pins} {
     global clock_cluster_least
     set groups {}
     foreach iterm $pins {
-        dict lappend groups [region_of $iterm] $iterm
+        dict lappend groups [clock_region $iterm] $iterm
     }
     set small [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
                    [lmap {key members} $groups {list $key $members}]]

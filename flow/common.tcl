@@ -282,3 +282,27 @@ proc report_corners {stage {sram_buffers ""}} {
     close $channel
     report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold_paths.txt
 }
+
+# mean location of the instances of some pins
+proc centroid {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# column and row of a pin's instance in the clock regions
+proc clock_region {iterm} {
+    global clock_region_columns clock_region_rows
+    set core [[ord::get_db_block] getCoreArea]
+    set region_width [expr {double([$core dx]) / $clock_region_columns}]
+    set region_height [expr {double([$core dy]) / $clock_region_rows}]
+    lassign [[$iterm getInst] getLocation] x y
+    set column [expr {min($clock_region_columns - 1, max(0, int(($x - [$core xMin]) / $region_width)))}]
+    set row [expr {min($clock_region_rows - 1, max(0, int(($y - [$core yMin]) / $region_height)))}]
+    return [list $column $row]
+}

@@ -26,17 +26,6 @@ if {[llength $sram_pins] != 8} {
     error "cts: [llength $sram_pins] SRAM clock pins found on $clock_net, 8 expected"
 }
 
-proc centroid {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
 # regions
 # The gates and the ungated leaf drivers of a region hang on the taps of that region, so that registers
 # of neighbouring stages share their clock path down to a tap and part only at their own gate.
@@ -46,10 +35,7 @@ set region_height [expr {double([$core dy]) / $clock_region_rows}]
 set regions {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set column [expr {min($clock_region_columns - 1, max(0, int(($x - [$core xMin]) / $region_width)))}]
-    set row [expr {min($clock_region_rows - 1, max(0, int(($y - [$core yMin]) / $region_height)))}]
-    dict lappend regions ${column}_$row $iterm
+    dict lappend regions [join [clock_region $iterm] _] $iterm
 }
 
 # trunk
