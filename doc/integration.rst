@@ -255,6 +255,10 @@ each SRAM macro                                          its own VSS pad 11.7 um
                                                          and VDD pad 11.7 um below it, and the array
                                                          bumps whose pads would overlap these are left
                                                          out
+each channel between SRAM columns                        a VSS pad at y = 259.48 um and a VDD pad at
+                                                         y = 234.48 um on the channel's centre line
+                                                         (x = 45.45 and 133.53 um), and the array bumps
+                                                         whose pads would overlap these are left out
 west and east VDD columns                                reach over the block's edge, so the
                                                          neighbour's M7 under them must be VDD or empty
 =======================================================  ===============================================

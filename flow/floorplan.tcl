@@ -457,6 +457,20 @@ foreach inst $macros {
     lappend bumps [list VSS $centre_x [expr {$centre_y + $band_bump_offset}]]
     lappend bumps [list VDD $centre_x [expr {$centre_y - $band_bump_offset}]]
 }
+
+# channel tops
+# The pd_* output drivers and the SRAM clock taps sit at the tops of the channels, where the macro pads
+# left out the arrays' top bumps and the drop peaked (run 9). Each channel therefore takes the top bump of
+# each array, moved onto the channel's centre line.
+foreach centre $channel_centres {
+    foreach net {VSS VDD} shift [list 0.0 [expr {$bump_pitch / 2}]] {
+        set y [expr {fmod([lindex $bump_origin 1] + $shift, $bump_pitch)}]
+        while {$y + $bump_pitch <= $die_top} {
+            set y [expr {$y + $bump_pitch}]
+        }
+        lappend bumps [list $net $centre $y]
+    }
+}
 set band_bumps $bumps
 foreach net {VSS VDD} shift [list 0.0 [expr {$bump_pitch / 2}]] {
     lassign $bump_origin origin_x origin_y

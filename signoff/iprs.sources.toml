@@ -37,6 +37,10 @@ VDD = [
   ["M7", 12.420, 36.990],
   ["M7", 12.420, 82.350],
   ["M7", 12.420, 88.830],
+  ["M7", 129.060, 231.390],
+  ["M7", 129.060, 237.870],
+  ["M7", 135.540, 231.390],
+  ["M7", 135.540, 237.870],
   ["M7", 148.500, 127.710],
   ["M7", 148.500, 134.190],
   ["M7", 148.500, 140.670],
@@ -94,6 +98,10 @@ VDD = [
   ["M7", 25.380, 224.910],
   ["M7", 25.380, 231.390],
   ["M7", 25.380, 237.870],
+  ["M7", 38.340, 231.390],
+  ["M7", 38.340, 237.870],
+  ["M7", 44.820, 231.390],
+  ["M7", 44.820, 237.870],
   ["M7", 5.940, 127.710],
   ["M7", 5.940, 134.190],
   ["M7", 5.940, 140.670],
@@ -117,8 +125,6 @@ VDD = [
   ["M7", 57.780, 140.670],
   ["M7", 57.780, 179.550],
   ["M7", 57.780, 186.030],
-  ["M7", 57.780, 231.390],
-  ["M7", 57.780, 237.870],
   ["M7", 57.780, 30.510],
   ["M7", 57.780, 36.990],
   ["M7", 57.780, 82.350],
@@ -182,6 +188,9 @@ VSS = [
   ["M7", 132.300, 59.940],
   ["M7", 132.300, 66.420],
   ["M7", 132.300, 8.100],
+  ["M7", 138.780, 254.340],
+  ["M7", 138.780, 260.820],
+  ["M7", 138.780, 267.300],
   ["M7", 15.660, 202.500],
   ["M7", 15.660, 208.980],
   ["M7", 15.660, 254.340],
@@ -260,6 +269,12 @@ VSS = [
   ["M7", 35.100, 59.940],
   ["M7", 35.100, 66.420],
   ["M7", 35.100, 8.100],
+  ["M7", 41.580, 254.340],
+  ["M7", 41.580, 260.820],
+  ["M7", 41.580, 267.300],
+  ["M7", 48.060, 254.340],
+  ["M7", 48.060, 260.820],
+  ["M7", 48.060, 267.300],
   ["M7", 67.500, 202.500],
   ["M7", 67.500, 208.980],
   ["M7", 67.500, 254.340],
