@@ -93,7 +93,10 @@ structure plan against the requirements before the structure was built.
        (VDD 2.57%, VSS 2.52%), but the 0.768 um straps break the kit's M7 width rule. Run 6 keeps them at
        0.64 um and feeds each pad at the crossings of its rail's M6 and M7 straps: sign-off ``ir``
        passes with VDD 2.31% and VSS 2.46%, and ``make check-grid`` gives M6 17.7% and M7 24.4% of the
-       tracks. Run 7 (whole sign-off, same grid): VDD 2.66%, VSS 2.58%.
+       tracks. Run 7 (whole sign-off, same grid): VDD 2.66%, VSS 2.58%. Run 9, with single-cut rail
+       stacks: VDD 3.05%, VSS 3.14%, fails at the tops of the channels between the SRAM columns. Run 10
+       gives each channel the top bump of each array on its centre line: sign-off ``ir`` passes with
+       VDD 2.48% and VSS 2.25%.
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.

@@ -8,8 +8,10 @@ receives and what the block expects at its boundary. The function and the ports 
 
 Figures come from run 9 (commit fd42e52), built from a clean clone, from the flow's reports, from the
 project's checks on its final layout and from its hand-off views read back (runs/handoff-views.rst).
-Figures that only the sign-off command gives come from run 9's sign-off, except where a row names run 7
-(commit 3225c34), and each table names the run and the source of every row.
+Run 10 (commit 682fb0e) changed only the bump map, and its clean build gave the same final DEF byte for
+byte. Figures that only the sign-off command gives come from run 10's whole sign-off, which ended in
+SIGNOFF PASS, except where a row names another run, and each table names the run and the source of every
+row.
 
 Hand-off
 --------
@@ -273,18 +275,17 @@ at chip level.
 ===================================  ===============================  =====  =================================
 figure                               value                            run    source
 ===================================  ===============================  =====  =================================
-static IR drop, VDD                  21.3 mV (3.05%), limit 21 mV     9      sign-off, fails
-static IR drop, VSS                  22.0 mV (3.14%), limit 21 mV     9      sign-off, fails
-feed points, VDD / VSS               139 / 164                        9      floorplan, ``power.sources``
-power at TT on the bench workload    156.1 mW                         7      sign-off, estimate
+static IR drop, VDD                  17.3 mV (2.48%), limit 21 mV     10     sign-off
+static IR drop, VSS                  15.8 mV (2.25%), limit 21 mV     10     sign-off
+feed points, VDD / VSS               145 / 173                        10     floorplan, ``power.sources``
+power at TT on the bench workload    154.0 mW                         10     sign-off, estimate
 SRAM power, each of eight            about 9 mW, 6 mW planned         3      sign-off power analysis, estimate
 M6 / M7 tracks taken by straps       14.8% / 24.4%, limit 30%         9      ``make check-grid``
 ===================================  ===============================  =====  =================================
 
-Run 9 joins the rails to the M7 straps by single-cut via stacks, and its drop exceeds the limit at the
-tops of the two channels, where the ``pd_*`` output buffers sit (run 7, with stacks of two-cut arrays:
-2.66% and 2.58%). The block is not signed off until that is mended. The drop and power rest on the SRAM's
-Liberty power, which the kit gives at the typical corner only, and are estimates.
+The worst VDD drop lies at the top of the east channel, among the ``pd_*`` output drivers, and the worst
+VSS drop at a clock tap in the east logic. The drop and power rest on the SRAM's Liberty power, which the
+kit gives at the typical corner only, and are estimates.
 
 Metal stack
 -----------
@@ -346,9 +347,8 @@ handed-over netlist and SPEF at SS (runs/handoff-views.rst).
 Sign-off
 --------
 
-Run 9's whole sign-off was stopped before its verdict line. The ir check failed on both rails, 22 checks
-passed, the rtl check among them, and clocks, sdc, constrained, exceptions, routing, goals, levels,
-faults and record were not judged. Timing was checked in both modes at SS, TT and FF, on sign-off's own
+Run 10's whole sign-off ended in SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults
+and record did not apply. Timing was checked in both modes at SS, TT and FF, on sign-off's own
 extraction.
 
 =================================================  ================================================

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something, with its record. WNS is the worst setup slack at SS (0.63 V, 100 C):
-with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5, 7, 8 and 9 from
+with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5, 7, 8, 9 and 10 from
 sign-off, runs 4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route overflow against the adjusted
 capacity, DRC the router's violations, and area the design area that the flow reports.
 
@@ -19,10 +19,12 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 8      05d3766   GDS, sign-off        +53.9     0           +9.2    14        0      91,513       --          r08-rtl-elaboration.rst
                  (timing only)
 9      fd42e52   sign-off (stopped)   +56.2     0           +7.7    7         0      86,041       27,362      r09-region-clock.rst
+10     682fb0e   sign-off (whole),    +56.2     0           +7.7    7         0      86,041       27,362      r10-channel-bumps.rst
+                 SIGNOFF PASS
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
-runs/signoff.csv holds the main figures of run 7's whole sign-off, written by ``make signoff
-SIGNOFF_FLAGS=--record``; the sign-off ``record`` check compares later runs with it.
+runs/signoff.csv holds the main figures of run 10's whole sign-off, written by ``make signoff
+SIGNOFF_FLAGS=--record``. The sign-off ``record`` check compares later runs with it.
 
 runs/handoff-views.rst reads the hand-off views of run 9 back against its final layout, and lists what
 the seven-metal set-up script changes in the installed platform.
