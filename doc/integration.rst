@@ -323,7 +323,8 @@ Views as read back
 ------------------
 
 ``make check-views`` reads the hand-off views as the chip would, and fails if any item differs. On run 9's
-final layout every item passed.
+final layout every item passed, and ``make handoff check-views`` on run 10's clean build gave the same
+21 passes with the same figures.
 
 ==================================  ==========================================================================
 compared                            result on run 9
