@@ -464,11 +464,8 @@ foreach inst $macros {
 # each array, moved onto the channel's centre line.
 foreach centre $channel_centres {
     foreach net {VSS VDD} shift [list 0.0 [expr {$bump_pitch / 2}]] {
-        set y [expr {fmod([lindex $bump_origin 1] + $shift, $bump_pitch)}]
-        while {$y + $bump_pitch <= $die_top} {
-            set y [expr {$y + $bump_pitch}]
-        }
-        lappend bumps [list $net $centre $y]
+        set first_y [expr {fmod([lindex $bump_origin 1] + $shift, $bump_pitch)}]
+        lappend bumps [list $net $centre [expr {$first_y + floor(($die_top - $first_y) / $bump_pitch) * $bump_pitch}]]
     }
 }
 set band_bumps $bumps
