@@ -498,9 +498,9 @@ move closer: each macro has a VSS pad 11.7 um above its centre and a VDD pad 11.
 bumps whose pads would overlap those are left out. The ``pd_*`` output drivers and the SRAM clock taps
 sit at the tops of the two channels, where those macro pads had left out the arrays' top bumps, so each
 channel takes the top bump of each array (VSS at y = 259.48 um, VDD at y = 234.48 um), moved onto the
-channel's centre line. The M7 straps are 0.64 um wide, the widest M7 line
-that the kit's rules allow, at a pitch of 6.48 um per rail (24.8% of the M7 tracks); the M6 straps are
-0.288 um wide at the same pitch. The runs that measured this arrangement are recorded in runs/.
+channel's centre line. The M7 straps are 0.64 um wide, the widest M7 line that the kit's rules allow,
+at a pitch of 6.48 um per rail (24.8% of the M7 tracks). The M6 straps are 0.288 um wide at the same
+pitch. The runs that measured this arrangement are recorded in runs/.
 
 Clock tree
 ----------

@@ -22,8 +22,8 @@ SRAMs. Each macro has a VSS pad 11.7 um above its centre and a VDD pad 11.7 um b
 bumps whose pads would overlap those are left out. In the top row of macros that removed the VSS array's
 top bump over the west channel (29.58, 259.48 um) and the VDD array's top bumps near both channels. The
 nearest pads of those rails then began 19 um to either side of each channel's centre line, and for VDD
-they ended 27 um below the peak. The east channel kept its VSS array bump (129.58, 259.48 um), and its VSS peak read
-7.5 mV against 22.0 mV in the west channel, which has the same cells and no bump.
+they ended 27 um below the peak. The east channel kept its VSS array bump (129.58, 259.48 um), and its
+VSS peak read 7.5 mV against 22.0 mV in the west channel, which has the same cells and no bump.
 
 Fix
 ---
@@ -44,7 +44,7 @@ VSS, top of west / east channel     22.0 / 7.5 mV       10.3 / 5.3 mV
 
 The channel figures are the worst cell terminals above y = 255 um in the channels, read from the
 sign-off's voltage files. The VDD peak stays at the east channel's top, now with 3.7 mV to spare, since
-its new pad lies 33 um below the top edge, where the VDD array's row falls. The VSS peak moved to a clock
+the new pad's centre lies 33 um below it, on the VDD array's row. The VSS peak moved to a clock
 tap in the east logic (195.4, 140.4 um). The same figures came first from ``signoff run --only ir`` on
 run 9's layout in the main build.
 
