@@ -96,7 +96,7 @@ structure plan against the requirements before the structure was built.
        tracks. Run 7 (whole sign-off, same grid): VDD 2.66%, VSS 2.58%. Run 9, with single-cut rail
        stacks: VDD 3.05%, VSS 3.14%, fails at the tops of the channels between the SRAM columns. Run 10
        gives each channel the top bump of each array on its centre line: sign-off ``ir`` passes with
-       VDD 2.48% and VSS 2.25%.
+       VDD 2.48% and VSS 2.25%, and the release sign-off of release 1.0 (run 11) gives the same.
    * - DR-9
      - minor
      - Lane-local ``pd`` pins need 512 pins per channel column, which does not fit a 200 um die.

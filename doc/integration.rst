@@ -9,9 +9,9 @@ receives and what the block expects at its boundary. The function and the ports 
 Figures come from run 9 (commit fd42e52), built from a clean clone, from the flow's reports, from the
 project's checks on its final layout and from its hand-off views read back (runs/handoff-views.rst).
 Run 10 (commit 682fb0e) changed only the bump map, and its clean build gave the same final DEF byte for
-byte. Figures that only the sign-off command gives come from run 10's whole sign-off, which ended in
-SIGNOFF PASS, except where a row names another run, and each table names the run and the source of every
-row.
+byte, as did release 1.0 (run 11, commit e4871cf, tag ``v1.0``). Figures that only the sign-off command
+gives come from the release sign-off of run 11, which ended in SIGNOFF PASS, except where a row names
+another run, and each table names the run and the source of every row.
 
 Hand-off
 --------
@@ -275,10 +275,10 @@ at chip level.
 ===================================  ===============================  =====  =================================
 figure                               value                            run    source
 ===================================  ===============================  =====  =================================
-static IR drop, VDD                  17.3 mV (2.48%), limit 21 mV     10     sign-off
-static IR drop, VSS                  15.8 mV (2.25%), limit 21 mV     10     sign-off
-feed points, VDD / VSS               145 / 173                        10     floorplan, ``power.sources``
-power at TT on the bench workload    154.0 mW                         10     sign-off, estimate
+static IR drop, VDD                  17.3 mV (2.48%), limit 21 mV     11     sign-off
+static IR drop, VSS                  15.8 mV (2.25%), limit 21 mV     11     sign-off
+feed points, VDD / VSS               145 / 173                        11     floorplan, ``power.sources``
+power at TT on the bench workload    154.0 mW                         11     sign-off, estimate
 SRAM power, each of eight            about 9 mW, 6 mW planned         3      sign-off power analysis, estimate
 M6 / M7 tracks taken by straps       14.8% / 24.4%, limit 30%         9      ``make check-grid``
 ===================================  ===============================  =====  =================================
@@ -323,8 +323,8 @@ Views as read back
 ------------------
 
 ``make check-views`` reads the hand-off views as the chip would, and fails if any item differs. On run 9's
-final layout every item passed, and ``make handoff check-views`` on run 10's clean build gave the same
-21 passes with the same figures.
+final layout every item passed, and ``make handoff check-views`` on the clean builds of run 10 and of
+release 1.0 (run 11) gave the same 21 passes with the same figures.
 
 ==================================  ==========================================================================
 compared                            result on run 9
@@ -348,9 +348,9 @@ handed-over netlist and SPEF at SS (runs/handoff-views.rst).
 Sign-off
 --------
 
-Run 10's whole sign-off ended in SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults
-and record did not apply. Timing was checked in both modes at SS, TT and FF, on sign-off's own
-extraction.
+The release sign-off of release 1.0 (run 11) ended in SIGNOFF PASS: 30 checks passed, and frozen,
+antenna, levels and faults did not apply. Its figures matched those that run 10's whole sign-off
+recorded. Timing was checked in both modes at SS, TT and FF, on sign-off's own extraction.
 
 =================================================  ================================================
 covered                                            not covered

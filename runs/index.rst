@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something, with its record. WNS is the worst setup slack at SS (0.63 V, 100 C):
-with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5, 7, 8, 9 and 10 from
-sign-off, runs 4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route overflow against the adjusted
-capacity, DRC the router's violations, and area the design area that the flow reports.
+with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5 and 7 to 11 from
+sign-off, runs 4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route
+overflow against the adjusted capacity, DRC the router's violations, and area the design area that the
+flow reports.
 
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DRC    instances    area (um2)  record
@@ -21,10 +22,13 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 9      fd42e52   sign-off (stopped)   +56.2     0           +7.7    7         0      86,041       27,362      r09-region-clock.rst
 10     682fb0e   sign-off (whole),    +56.2     0           +7.7    7         0      86,041       27,362      r10-channel-bumps.rst
                  SIGNOFF PASS
+11     e4871cf   release 1.0,         +56.2     0           +7.7    7         0      86,041       27,362      r11-release.rst
+                 SIGNOFF PASS
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
 runs/signoff.csv holds the main figures of run 10's whole sign-off, written by ``make signoff
-SIGNOFF_FLAGS=--record``. The sign-off ``record`` check compares later runs with it.
+SIGNOFF_FLAGS=--record``. The sign-off ``record`` check compares later runs with it; release 1.0 (run 11)
+matched each of its 18 figures.
 
 runs/handoff-views.rst reads the hand-off views of run 9 back against its final layout, and lists what
 the seven-metal set-up script changes in the installed platform.
