@@ -119,7 +119,11 @@ structure plan against the requirements before the structure was built.
        write-to-read distance of 8, so every read meets a write in one bank.
      - Stages are added in pairs, or a single added stage moves the SRAM write to edge 1 (Sizes and
        margins in the specification).
-     - No run has needed an added stage.
+     - The delay line's write-to-read distance is 7, odd, so each cycle writes one bank and reads the
+       other. The bench compares every ``pd_data`` word with the model at latency 11, under full traffic
+       too (the back-to-back 64-byte packets of test=truncation, the resets of test=reset); the
+       sign-off's bench check runs both in every run (run 11: all 10 bench runs pass). No run has needed
+       an added stage, and no test runs an even distance.
    * - DR-12
      - minor
      - A delay-line address counter that a reset clears while words are in flight reads those words from

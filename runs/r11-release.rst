@@ -7,11 +7,11 @@ sign-off's own checks, and compares its main figures with runs/signoff.csv, whic
 whole ``make signoff`` took 3 h 4 min: the flow to GDS and the views 19 min, the sign-off command
 2 h 36 min, and the project's own checks 9 min.
 
-Since run 10 the repository changed in documents and run records, in runs/signoff.csv (run 10's
-figures), in signoff/pending (a project row for ``scan_en``, which the sign-off does not judge) and in
-one expression of flow/floorplan.tcl, which writes the same bump map and database. The build gave the same final DEF, database, netlist and SPEF as
-run 10, byte for byte. The merged GDS has the same size and differs only in the date stamps of its
-library and structure headers (241 records).
+Since run 10 the repository changed in documents and run records, in runs/signoff.csv (run 10's figures),
+in signoff/pending (a project row for ``scan_en``, which the sign-off does not judge) and in one
+expression of flow/floorplan.tcl, which writes the same bump map and database. The build gave the same
+final DEF, database, netlist and SPEF as run 10, byte for byte. The merged GDS has the same size and
+differs only in the date stamps of its library and structure headers (241 records).
 
 Verdict
 -------
@@ -20,16 +20,19 @@ Verdict
 
     signoff run signoff/iprs.toml -j 8 --release
     signoff 1.6d: iprs (block, asap7); logs in /var/cache/iprs-release-build/signoff/iprs
+    ...
     PASS  ir           2 of 2 items passed, 3352 s
     PASS  exceptions   3 of 3 items passed, 8610 s
     PASS  clocks       10 of 10 items passed, 8619 s
     PASS  constrained  19 of 19 items passed, 8619 s
     PASS  sdc          20 of 20 items passed, 8628 s
     PASS  routing      6 of 6 items passed, 9376 s
+    ...
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
+    ...
     SIGNOFF PASS iprs: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Thirty checks passed. Against run 10, ``record`` now has a verdict: each of its 18 figures equals the
