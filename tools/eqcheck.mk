@@ -14,7 +14,7 @@ EQUIVALENCE_RUN = $(call EQUIVALENCE_AGAINST,$(1),$(2),$(BUILD)/synth)
 EQUIVALENCE_DIFFERENT := 1
 EQUIVALENCE_VERDICT := Found difference for|Verdict:
 
-.PHONY: equivalence equivalence-final equivalence-fails
+.PHONY: equivalence equivalence-final equivalence-eco equivalence-fails
 
 # equivalence of the placed netlist, scan chains stitched, with the RTL
 equivalence: $(BUILD)/place/iprs.odb
@@ -23,6 +23,10 @@ equivalence: $(BUILD)/place/iprs.odb
 # equivalence of the final netlist, after the tree, the repairs and routing, with the RTL
 equivalence-final: $(BUILD)/final/iprs.odb
 	$(call run,equivalence_final,$(call EQUIVALENCE_RUN,$(BUILD)/final/iprs.v,$(BUILD)/equivalence_final))
+
+# equivalence of the ECO's final netlist with the patched RTL, through the reference of its own synthesis
+equivalence-eco: $(ECO)/final/iprs.odb
+	$(call run,equivalence_eco,$(call EQUIVALENCE_AGAINST,$(ECO)/final/iprs.v,$(ECO)/equivalence_final,$(ECO)/synth))
 
 equivalence-fails: $(BUILD)/place/iprs.odb
 	@mkdir -p $(BUILD)/tests $(LOGS)

@@ -5,6 +5,10 @@ LAYOUT_TOOL ?= laypnr
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(RTL_LIST) -platform $(PLATFORM_DIR) -out $(BUILD)/synth \
             -threads $(THREADS) -parse_depth $(PARSE_DEPTH)
 
+# synthesis of the ECO's patched copy, with the same script
+ECO_SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(ECO)/src/rtl/files.f -platform $(PLATFORM_DIR) -out $(ECO)/synth \
+                -threads $(THREADS) -parse_depth $(PARSE_DEPTH)
+
 # layout: one Tcl script of flow/ a stage
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash
 
