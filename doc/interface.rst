@@ -51,6 +51,15 @@ and ``pd_err`` are zero. While ``hv0_valid`` or ``hv1_valid`` is low, the matchi
 vector. ``scan_out`` is tied low in the RTL. In the layout each bit is the output of the last flip-flop
 of its chain, so in the functional mode it follows that flip-flop and carries no meaning.
 
+Releases
+--------
+
+Release 1.1 sets bit 13 of ``hv0_data`` and ``hv1_data``, the TTL expired flag of the outer L3 header, by
+the rule of the specification's section *Header vector*. Release 1.0 drives the bit zero. Nothing else at
+the ports changes between the two: the other bits of each vector, the data output, the configuration map,
+the latency of 11 cycles and the port timing budgets are the same, and so are the pins, their places and
+the supply connections.
+
 Where requests meet
 -------------------
 

@@ -215,7 +215,9 @@ field). IPv4 addresses take bits 31:0 of the 128-bit address fields, with the up
      - inner IPv4 checksum bad
    * - 12
      - non-first fragment
-   * - 15:13
+   * - 13
+     - TTL expired (release 1.1; zero in release 1.0)
+   * - 15:14
      - zero
    * - 17:16
      - VLAN tag count (0 to 2)
@@ -300,6 +302,24 @@ A header's type and offset are recorded when it is truncated, with its fields ze
 and MPLS labels include a truncated tag or label. The outer IPv6 traffic class is bits 11:4 of its first
 two bytes, and its hop limit byte 7.
 
+TTL expired
+   Bit 13 is set exactly when the outer L3 header's own fixed part lies within the parse limit and its TTL
+   or hop limit is 0 or 1:
+
+   * IPv4: the 4 x max(IHL, 5) bytes from the outer L3 offset lie within the parse limit, and byte 8 of the
+     header is 0 or 1;
+   * IPv6: the 40-byte fixed header lies within the parse limit, and byte 7 of the header is 0 or 1.
+
+   What follows the L3 header does not change the bit. A truncated extension header or L4 header, an
+   unsupported next header or a non-first fragment leaves it as the L3 header gives it. The bit is zero
+   with no outer L3 header, with an outer L3 header that is itself truncated, for inner headers whatever
+   their TTL, and in configuration vectors. The rule cannot be read from other vector fields: the
+   truncation flags (bits 7 and 8) are set by any truncated header, outer IPv6 truncation includes its
+   extension headers, and a truncated L3 header carries a zero TTL field.
+
+   Release 1.0 drives bit 13 zero. Release 1.1 gives the flag, and changes nothing else in the vector, the
+   data output, the configuration map, the latency or the port timing.
+
 A configuration packet's vector holds only bits 6:0 and the reply fields below, which take the place of the
 destination MAC. All other bits are zero.
 
@@ -369,6 +389,17 @@ The parse chain takes the window register at edge 2 and gives its fields at edge
 from a few bytes at each candidate offset in parallel, and each realignment drops the bytes below the new
 offset, so that the windows that later stages carry stay short. Fields go into narrow registers as soon as
 they are known.
+
+In release 1.1 the TTL expired flag is formed at edge 4, beside the outer IPv4 and IPv6 decoders: IPv4 from
+that decoder's truncation output and byte 8 of the realigned L3 window, IPv6 from the parse limit less the
+L3 offset (at least 40) and byte 7. One-bit registers of the flag's own carry it, in the alternating
+polarity of the other pass-through registers: ``ttl_expired_4_n``, ``ttl_expired_5``, ``ttl_expired_6_n``,
+``ttl_expired_7`` and ``ttl_expired_8_n`` in ``iprs_parse_chain`` (edges 4 to 8), ``vector_ttl_expired`` in
+``iprs_vector`` (edge 9, zero for a configuration reply) and ``ttl_expired_n`` in each
+``g_vector_register`` block of ``iprs_egress`` (edge 10), whose output drives bit 13 of ``hv*_data``. Each
+sits on the gated clock of its stage. No existing register or packed structure changes, so that every
+register of release 1.0 keeps its name. The change is made as an engineering change order (ECO) on release
+1.0's routed database; section *Release 1.1* gives the way.
 
 Delay line
 ----------
@@ -697,5 +728,44 @@ hold delay cells                           5% of the total                      
 planned placed cells                       74,150 / 0.95                              78,000
 =========================================  =========================================  ===========
 
-``make count-breakdown`` gives the placed cells of a layout by origin, and ``make check-count`` their
-ratio to this plan and to the requirements' 50,000.
+Of these parts the hold delay cells are the least predictable, so the plan carries a tolerance on them
+alone. A routed layout meets the plan when its placed cells lie between the subtotal with no hold delay
+cells (74,150) and the subtotal with hold delay cells at twice their planned share, 74,150 / 0.90 = 82,389.
+That is 4.9% below to 5.6% above the plan. ``make check-count`` fails a layout outside this range, and
+gives the ratio to the requirements' 50,000 beside it. ``make count-breakdown`` gives the placed cells of a
+layout by origin.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the TTL expired flag to release 1.0 as an engineering change order (ECO) on release 1.0's
+routed database. The sources and the flow of release 1.0 are not changed, so that make rebuilds its final
+database byte for byte. The change is held as two patches in ``eco/``, one for the RTL and one for the
+reference model and the testbench, and make applies them to a copy of the sources under ``build/``.
+Release 1.0 has no spare cells, so the ECO is an all-layer change that keeps the placement: no start cell
+moves, and new cells take free sites.
+
+The ECO runs in these steps:
+
+1. The patched copy is synthesized with the same script. Its register list must hold every register of
+   release 1.0 under the same name, and the ECO stops otherwise. The registers it adds are the flag's own.
+2. The fan-in cones of the added registers, and of the output ports that they reach, are taken from that
+   netlist down to registers, clock gates, macros and ports, whose names the database shares. Gate and
+   net names are new. Flip-flops come in as their scan twins.
+3. In release 1.0, bit 13 of each ``hv*_data`` port is a tie cell behind the port buffer. The buffer stays
+   and takes the new flip-flop's output, and the tie cell, which then drives nothing, is removed.
+4. New cells start at the mean place of the cells on their nets and are legalized with every start cell
+   locked.
+5. Each new flip-flop joins the leaf net of the nearest register behind a copy of its own clock gate, and
+   takes its scan enable from that register.
+6. While the chains differ in length, only the shortest take a new flip-flop, the nearest pair of flip-flop
+   and chain first, after the chain member nearest to it that is not the chain's last. The chains then
+   still differ by one at most, and scan pins and chain ends stay where they are. A flip-flop more than
+   40 um from its place in the chain reaches it through a buffer each way, placed at the driving end.
+7. The wires of every net whose pins changed are removed, and those nets are routed again by incremental
+   global and detailed routing. Release 1.0's last stage then adds fill and supplies, extracts the
+   parasitics and writes the views, and the GDS is merged as for release 1.0.
+
+The ECO's sign-off compares its layout with release 1.0's final database for outline, pins, pin order,
+placement and clock tree, and proves its netlist equal both to the patched RTL and to the netlist of the
+patched synthesis.
