@@ -61,23 +61,31 @@ check-gds-fails: $(CHECKED_GDS)
 	$(PYTHON_EXE) tests/cases/damage_gds.py $(CHECKED_GDS) $(BUILD)/tests/damaged.gds
 	$(call expect_failure,check_gds_damaged,$(PYTHON_EXE) scripts/check_gds.py $(BUILD)/tests/damaged.gds,M8 M9 V7 V8)
 
-# placed instances against the plan
-check-count: $(CHECKED_LAYOUT)
-	CHECK_LAYOUT=$(CHECKED_LAYOUT) $(LAYOUT_RUN) scripts/check_count.tcl
+# placed cells of a routed layout against the plan
+COUNTED_CHECK_LAYOUT ?= $(BUILD)/final/iprs.odb
 
-check-count-fails: $(PLATFORM_DIR)/done
+check-count: $(COUNTED_CHECK_LAYOUT)
+	CHECK_LAYOUT=$(COUNTED_CHECK_LAYOUT) $(LAYOUT_RUN) scripts/check_count.tcl
+
+# an empty layout, and the placed layout without its buffers and delay cells
+check-count-fails: $(BUILD)/place/iprs.odb
+	@mkdir -p $(BUILD)/tests $(LOGS)
 	$(call expect_failure,check_count_empty,CHECK_LAYOUT=tests/cases/empty.def $(LAYOUT_RUN) scripts/check_count.tcl,count)
+	DAMAGE_INPUT=$(BUILD)/place/iprs.odb DAMAGE_OUTPUT=$(BUILD)/tests/damaged_count.odb $(LAYOUT_RUN) tests/cases/damage_count.tcl > $(LOGS)/damage_count.log 2>&1
+	@grep '^damage:' $(LOGS)/damage_count.log
+	$(call expect_failure,check_count_damaged,CHECK_LAYOUT=$(BUILD)/tests/damaged_count.odb $(LAYOUT_RUN) scripts/check_count.tcl,count)
 
 # the hand-off views read back: abstract pins against the final DEF, and the port timing of each
 # Liberty view against the block's own on its parasitics, a corner a session
 TIMER_RUN ?= sta -no_init -no_splash -exit
-VIEWS_RUN = $(PYTHON_EXE) scripts/compare_views.py --def $(BUILD)/final/iprs.def --layout $(BUILD)/final/iprs.odb \
-            --spef $(BUILD)/final/iprs.spef --layout-run "$(LAYOUT_RUN)" --timer "$(TIMER_RUN)"
+VIEWS_RUN = $(PYTHON_EXE) scripts/compare_views.py --def $(HANDOFF_FROM)/final/iprs.def \
+            --layout $(HANDOFF_FROM)/final/iprs.odb --spef $(HANDOFF_FROM)/final/iprs.spef \
+            --layout-run "$(LAYOUT_RUN)" --timer "$(TIMER_RUN)"
 
-check-views: $(BUILD)/handoff/MANIFEST
-	$(VIEWS_RUN) --views $(BUILD)/handoff --out $(BUILD)/views_read
+check-views: $(HANDOFF)/MANIFEST
+	$(VIEWS_RUN) --views $(HANDOFF) --out $(HANDOFF_FROM)/views_read
 
-check-views-fails: $(BUILD)/handoff/MANIFEST
-	@mkdir -p $(BUILD)/tests $(LOGS)
-	$(PYTHON_EXE) tests/cases/damage_views.py $(BUILD)/handoff $(BUILD)/tests/damaged_views
-	$(call expect_failure,check_views_damaged,$(VIEWS_RUN) --views $(BUILD)/tests/damaged_views --out $(BUILD)/tests/damaged_views/read --corners slow,pin_shapes setup/slow)
+check-views-fails: $(HANDOFF)/MANIFEST
+	@mkdir -p $(HANDOFF_FROM)/tests $(LOGS)
+	$(PYTHON_EXE) tests/cases/damage_views.py $(HANDOFF) $(HANDOFF_FROM)/tests/damaged_views
+	$(call expect_failure,check_views_damaged,$(VIEWS_RUN) --views $(HANDOFF_FROM)/tests/damaged_views --out $(HANDOFF_FROM)/tests/damaged_views/read --corners slow,pin_shapes setup/slow)

@@ -10,7 +10,7 @@ DAMAGED_SCAN := $(SCAN_BUILD)/damaged_scan
 
 include tools/sim.mk
 
-.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
+.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails reset-xcheck-eco
 
 # cell models for every Vt
 # The kit models only the RVT cells, so the LVT and SLVT cells get renamed copies. Flip-flop and latch
@@ -69,3 +69,8 @@ reset-xcheck-fails: $(BUILD)/place/iprs.odb $(SCAN_BUILD)/cells.v
 	@grep -q '^FAIL cycle 12: pd_valid is x' $(XCHECK_BUILD)/damaged_check.log || \
 	  { echo "reset-xcheck-fails: pd_valid was not reported unknown"; exit 1; }
 	@echo "reset-xcheck-fails: the check failed the damaged netlist on pd_valid"
+
+# the same on the ECO's synthesized and final netlists
+reset-xcheck-eco: $(ECO)/final/iprs.odb $(SCAN_BUILD)/cells.v
+	$(call XCHECK_RUN,$(ECO)/synth/iprs.v,$(ECO)/scan/xcheck/synth.log)
+	$(call XCHECK_RUN,$(ECO)/final/iprs.v,$(ECO)/scan/xcheck/final.log)
