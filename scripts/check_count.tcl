@@ -1,11 +1,15 @@
-# usage: CHECK_LAYOUT=LAYOUT openroad -exit scripts/check_count.tcl, LAYOUT a placed .odb or .def
-# The count is a plan figure and not a limit: the check fails only on a layout that cannot be read or
-# holds no placed instance.
+# usage: CHECK_LAYOUT=LAYOUT openroad -exit scripts/check_count.tcl, LAYOUT a routed .odb or .def
 source flow/settings.tcl
 
-set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build/place/iprs.odb"}]
-# the specification's derivation in Sizes and margins, and the requirements' figure
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build/final/iprs.odb"}]
+
+# the specification's plan and its tolerance, and the requirements' figure
+# The plan's subtotal holds every part but the hold delay cells. The count may lie between that subtotal
+# with no hold delay cells and the same with them at twice their planned share of 5%.
 set planned 78000
+set subtotal 74150
+set lowest $subtotal
+set highest [expr {int(ceil($subtotal / 0.90))}]
 set required 50000
 
 proc finish {word item detail} {
@@ -68,5 +72,6 @@ foreach inst [$block getInsts] {
 if {$cells == 0} {
     finish FAIL count "no placed cell, $unplaced unplaced instances"
 }
-finish PASS count [format "%d placed cells, %.2f times the planned %d and %.2f times the required %d, beside %d macros, %d taps, fill and decaps, %d unplaced" \
-    $cells [expr {double($cells) / $planned}] $planned [expr {double($cells) / $required}] $required $macros $physical $unplaced]
+set detail [format "%d placed cells, %.3f times the planned %d (%d to %d allowed) and %.2f times the required %d, beside %d macros, %d taps, fill and decaps, %d unplaced" \
+    $cells [expr {double($cells) / $planned}] $planned $lowest $highest [expr {double($cells) / $required}] $required $macros $physical $unplaced]
+finish [expr {$cells >= $lowest && $cells <= $highest ? "PASS" : "FAIL"}] count $detail
