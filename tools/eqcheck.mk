@@ -1,5 +1,5 @@
 EQCHECK_TOOL ?= eqcheck
-EQUIVALENCE_BUDGET ?= 600
+EQUIVALENCE_BUDGET ?= 1200
 
 # A netlist against the reference that synthesis wrote: $(1) the netlist, $(2) the run folder, $(3) the
 # synthesis folder that holds the reference. The run folder is resolved to its real path, since the tool
