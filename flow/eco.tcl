@@ -52,9 +52,12 @@ if {![dict size $registers]} {
 }
 
 # new cells
-# Flip-flops come in as their scan twins, as the swap after the floorplan made them.
+# Flip-flops come in as their scan twins, as the swap after the floorplan made them. Their names keep
+# the database's escaped brackets, as the start registers' do, or the netlist and the parasitics
+# written from the database would name them differently.
 set touched {}
 set new_cells {}
+set new_flops {}
 dict for {name entry} $registers {
     set master_name [lindex $entry 0]
     if {![dict exists $scan_twins $master_name]} {
@@ -63,8 +66,9 @@ dict for {name entry} $registers {
     if {[$block findInst $name] ne "NULL"} {
         error "eco: $name is in the start database already"
     }
-    odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name
-    lappend new_cells $name
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] [string map {[ \\[ ] \\]} $name]]
+    lappend new_cells [$inst getName]
+    dict set new_flops [$inst getName] 1
 }
 dict for {name master_name} $gates {
     set master [$db findMaster $master_name]
@@ -267,7 +271,7 @@ set previous {}
 set next {}
 set heads {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $registers [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_flops [$inst getName]]} continue
     set net [[$inst findITerm SI] getNet]
     while {1} {
         if {[llength [$net getBTerms]]} {
