@@ -166,12 +166,11 @@ while {[llength $dead]} {
 
 # first places
 # Each new cell starts at the mean place of the cells on its nets: the driver of a start net, since
-# those fan out widely, and every cell of a new net. A few rounds settle cells that only see each other.
+# those fan out widely, and every cell of a new net. Fifty rounds of
+# averaging settle the cells that only see each other.
 set anchors {}
 foreach name $new_cells {
     set inst [$block findInst $name]
-    set xs {}
-    set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
