@@ -73,5 +73,8 @@ for corner in ('ss', 'tt', 'ff'):
         print(f'note         leakage/{corner} {leakage_before:g}, then {leakage_after:g} (library units)')
 
 failed = sum(1 for _, ok in results if not ok)
-print(f'{"FAIL" if failed else "PASS"}: {len(results) - failed} of {len(results)} items')
+if failed:
+    print(f'FAIL: {failed} of {len(results)} items')
+else:
+    print(f'PASS: all {len(results)} items')
 sys.exit(1 if failed else 0)
