@@ -2,10 +2,11 @@ Runs
 ====
 
 Each run that decided something, with its record. WNS is the worst setup slack at SS (0.63 V, 100 C):
-with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5 and 7 to 11 from
-sign-off, runs 4 and 6 from the flow). Hold is the worst hold slack at FF, overflow the global-route
+with ideal clocks up to placement, with extracted wires from run 3 on (runs 3, 5, 7 to 11 and 14 from
+sign-off, runs 4, 6, 12 and 13 from the flow). Hold is the worst hold slack at FF, overflow the global-route
 overflow against the adjusted capacity, DRC the router's violations, and area the design area that the
-flow reports.
+flow reports. Runs 12 to 14 are release 1.1, the ECO on release 1.0's final database, whose incremental
+global route reports no overflow figure.
 
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DRC    instances    area (um2)  record
@@ -24,11 +25,19 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
                  SIGNOFF PASS
 11     e4871cf   release 1.0,         +56.2     0           +7.7    7         0      86,041       27,362      r11-release.rst
                  SIGNOFF PASS
+12     c30b61c   ECO of release 1.1,  +44.2     0           +9.4    --        0      86,188       27,379      r12-ttl-eco.rst
+                 sign-off (failed)
+13     7a6f6ec   ECO, sign-off        +44.2     0           +9.4    --        0      86,188       27,379      r12-ttl-eco.rst
+                 (timing only)
+14     5e1a013   ECO, sign-off        +56.2     0           +8.0    --        0      86,188       27,379      r14-ttl-record.rst
+                 (whole),
+                 SIGNOFF PASS
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
-runs/signoff.csv holds the main figures of run 10's whole sign-off, written by ``make signoff
-SIGNOFF_FLAGS=--record``. The sign-off ``record`` check compares later runs with it; release 1.0 (run 11)
-matched each of its 18 figures.
+runs/signoff.csv holds the main figures of run 10's whole sign-off (rows ``iprs``) and of run 14's
+(rows ``iprs_ttl``), each written by ``make signoff SIGNOFF_FLAGS=--record``. The sign-off ``record``
+check compares later runs of the same configuration with them; release 1.0 (run 11) matched each of its
+18 figures, and the release sign-off of release 1.1 is to be compared with run 14's.
 
 runs/handoff-views.rst reads the hand-off views of run 9 back against its final layout, and lists what
 the seven-metal set-up script changes in the installed platform.
