@@ -9,7 +9,10 @@ synthesis was reviewed the same way, from the requirements, the plan and the spe
 findings are DR-10 to DR-12. A second reading of the plan and the requirements alone gave DR-12 again and
 DR-13 to DR-16; for these the design as it stood was tested first and changed only where a case failed.
 DR-17 comes from the sign-off's rtl check after freeze, and DR-18 to DR-23 from a reading of the clock
-structure plan against the requirements before the structure was built.
+structure plan against the requirements before the structure was built. ECO-1 to ECO-5 come from a reading
+of the plan for release 1.1 (the TTL expired flag as an ECO on release 1.0's routed database) against the
+requirements and release 1.0, before the ECO was written, and ECO-6 from a reading of the ECO's make
+rules after it was written.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +240,60 @@ structure plan against the requirements before the structure was built.
      - ``make scan-shift`` flushes all 32 chains on the final netlist of run 9. There ``scan_en`` reaches
        its 25,390 pins up to 1,442 ps after the port at SS (1,175 ps on run 7), through buffers that repair
        added, not a tree built for it; that is open.
+   * - ECO-1
+     - serious
+     - The 14 new flip-flops, put on the nearest chains, make chains of 750 to 752 (release 1.0 has 24,023
+       scan flip-flops in chains of 750 and 751), and the layout check read only release 1.0's placed
+       database, so it would not have seen it.
+     - The ECO puts new flip-flops into the shortest chains first. ``make check-layout`` checks the layout
+       that ``CHECKED_LAYOUT`` names, and ``make eco-checks`` runs it on the ECO's final layout.
+     - The ECO of run 14 reports chains of 751 to 752 flip-flops, 750 to 751 before, and ``make eco-checks``
+       passed the layout check's scan chain item on its final layout: 32 chains of 751 to 752, 24,037
+       flip-flops, none outside a chain. Scan shift flushed all 32 chains of its final netlist.
+   * - ECO-2
+     - serious
+     - Whole sign-offs of release 1.0 and of the ECO side by side, four jobs each, take about 3.5 h each,
+       and twice over for the recorded and the release run: more than a working day.
+     - ``make signoff`` runs the command on the ECO's configuration alone, with eight jobs. Release 1.0's
+       SIGNOFF PASS (run 11) stands while a clean build gives its final DEF, netlist and SPEF byte for
+       byte; ``make signoff-1.0`` still runs its configuration.
+     - Run 14's ``make signoff`` took 3 h 9 min from a clean clone, 2 h 27 min of it in the sign-off
+       command, and ended in SIGNOFF PASS; its build gave release 1.0's final files byte for byte.
+   * - ECO-3
+     - serious
+     - A flag taken from the cumulative truncation signals is 0 for a TTL 1 probe whose UDP header is cut:
+       the outer IPv6 decoder's truncation includes its extension headers, and vector bits 7 and 8 are set
+       by any truncated header.
+     - The flag is formed at edge 4 from the L3 fixed header alone: IPv4 from the decoder's own truncation
+       output, which covers only 4 x max(IHL, 5) bytes, and IPv6 from the limit less the L3 offset.
+     - The bench's ``ttl`` run states the expected flag of each of its cases by hand. It fails on patched
+       copies of the RTL that take the flag from the cumulative truncation signals (80 mismatches), from
+       the output truncation flags (160), with IPv6 always zero (286), without the IPv4 truncation (81),
+       with the IPv6 room compared by ``>`` (16), with configuration replies not cleared (24) and with TTL 0
+       only (392). The patched RTL passes all 11 bench runs.
+   * - ECO-4
+     - moderate
+     - A flag added as a member of a packed structure shifts the packed bit index in the names of thousands
+       of registers, so the ECO would copy their cones, and the frozen check would fail.
+     - The flag has one-bit registers of its own at each edge. Before the ECO, make compares the register
+       lists of the two syntheses and stops unless the patched list is release 1.0's plus new registers.
+     - The comparison keeps all 24,031 rows of the register list (24,023 registers kept, 8 unused ones removed) and adds 14. ``make eco-registers-fails``, which compares
+       the lists the other way round, fails on the 14 missing names; CI runs both.
+   * - ECO-5
+     - moderate
+     - Coverage and the mutant draw would run on the changed RTL only in the whole sign-off, hours after a
+       change.
+     - CI runs the lock, design, bench, coverage and mutants checks of the ECO's configuration on the
+       patched sources, beside those of release 1.0.
+     - CI on commit 5e1a013 from a clean clone ran the ECO configuration's sources checks in 471 s
+       beside release 1.0's in 464 s, and ended with exit 0 in 13 min 50 s.
+   * - ECO-6
+     - serious
+     - The register comparison's report was piped to ``tee``, so make saw the status of ``tee``: a missing
+       or renamed register printed FAIL and the ECO went on.
+     - The comparison writes its report to a file and the recipe ends with the comparison's own status.
+       ``make eco-registers-fails`` runs the same recipe.
+     - With one register renamed in a copy of the patched register list, the old recipe's pipe printed
+       FAIL and exited 0. On commit 760e66b the same copy stopped make at ``patch.txt`` with exit 2,
+       the restored list passed, and ``make eco-registers-fails`` fails the reversed comparison on 14
+       missing names.

@@ -9,15 +9,57 @@ receives and what the block expects at its boundary. The function and the ports 
 Figures come from run 9 (commit fd42e52), built from a clean clone, from the flow's reports, from the
 project's checks on its final layout and from its hand-off views read back (runs/handoff-views.rst).
 Run 10 (commit 682fb0e) changed only the bump map, and its clean build gave the same final DEF byte for
-byte, as did release 1.0 (run 11, commit e4871cf, tag ``v1.0``). Figures that only the sign-off command
+byte, as did release 1.0 (run 11, commit e4871cf). Figures that only the sign-off command
 gives come from the release sign-off of run 11, which ended in SIGNOFF PASS, except where a row names
-another run, and each table names the run and the source of every row.
+another run, and each table names the run and the source of every row. Release 1.1 (section *Release
+1.1*) keeps release 1.0's layout and adds the TTL expired flag; its figures come from run 14 (commit
+5e1a013), the recorded whole sign-off of its ECO, and the rest hold for both releases except where this
+section says otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with bit 13 of ``hv0_data`` and ``hv1_data`` set to the TTL expired flag
+(*Paulownia-IPRS specification*, section *Header vector*). It was made as an ECO on release 1.0's routed
+database, which keeps every cell of release 1.0 in its place. For the chip the change is the flag's
+function and the timing arcs of the two flag pins. The abstract's outline and pins, the pin order, the
+supply pins and every other port's timing are those of release 1.0.
+
+``make compare-releases`` builds both releases' hand-off views and compares them as the chip reads them.
+On the build of run 14 it gave:
+
+.. code-block:: text
+
+    PASS size         207.63 x 268.92 um, then 207.63 x 268.92 um
+    PASS pins         4371 and 4371 pins, 0 only in one, 0 with other shapes
+    PASS arcs/ss      4369 pins, 0 only in one, arcs changed on hv0_data[13], hv1_data[13]
+    PASS arcs/tt      4369 pins, 0 only in one, arcs changed on hv0_data[13], hv1_data[13]
+    PASS arcs/ff      4369 pins, 0 only in one, arcs changed on hv0_data[13], hv1_data[13]
+
+The abstract, ``iprs.lef``, and both SDC files of release 1.1 are byte for byte those of release 1.0, so
+the chip's floorplan, pin access and constraints need no change.
+
+``make compare-releases-fails`` compares release 1.0's views with themselves, and fails because the flag
+pins keep their arcs (3 of 5 items fail). Of the other hand-off files, release 1.0's netlist, SPEF,
+abstract, Liberty views, supply netlist and SDC files from run 12 were byte for byte those of run 11, and
+its GDS differed in the date stamps of its headers; run 14's release 1.0 netlist and SPEF again equal run
+11's. On the build of run 14, ``make check-views`` passed all 21 items on release 1.1's views, with 3,187
+clock-to-output arcs in place of 3,185 and the same largest gaps as on release 1.0 (section *Views as
+read back*), and again all 21 on release 1.0's.
+
+The release 1.0 view of each flag pin is a constant output with no arc. The release 1.1 view gives it a
+clock-to-output arc from ``clk`` like every other ``hv*_data`` bit, launched by a port register on the
+leaf of the ``hv*`` vector clock gate copy beside it. The flag pins' timing is within the ``hv*`` budgets
+of release 1.0 (the sign-off's port checks of run 14). The ECO adds 149 cells to the block's
+80,000. The sign-off's power estimate on the bench workload at TT is 154.0 mW for both releases (153.98
+and 154.04 mW in runs 11 and 14).
 
 Hand-off
 --------
 
-``make handoff`` builds the level from a clean checkout and the installed kit, and gathers every view in
-``build/iprs/handoff/``. ``MANIFEST`` in that folder holds the SHA-256 sum of each file. Nothing in the
+``make handoff`` builds the level from a clean checkout and the installed kit, and gathers every view of
+release 1.1 in ``build/iprs_ttl/handoff/`` (``make handoff HANDOFF_FROM=build/iprs`` gives release 1.0's in
+``build/iprs/handoff/``). ``MANIFEST`` in that folder holds the SHA-256 sum of each file. Nothing in the
 folder is committed.
 
 =================  ==================================================================  ==================

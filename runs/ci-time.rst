@@ -94,3 +94,17 @@ and exited 0, while a whole sign-off ran beside it:
     ci_checks 120 s exit 0
     ci_equivalence 494 s exit 0
     ci_early 522 s exit 0
+
+Release 1.1 adds two parts: the sources' checks of the ECO's configuration on the patched copy, and the
+synthesis of the patched copy with its register comparison and its failing case. ``make ci`` now runs
+``make -j 6``. At commit 5e1a013, ``.ci/run`` took 13 min 50 s on a clean clone and exited 0, while the
+flow of run 14 ran beside it with eight threads:
+
+.. code-block:: text
+
+    == ci eco, 110 s, exit 0
+    == ci sources, 464 s, exit 0
+    == ci sources_eco, 471 s, exit 0
+    == ci checks, 126 s, exit 0
+    == ci equivalence, 467 s, exit 0
+    == ci early, 471 s, exit 0

@@ -1,7 +1,7 @@
 Run 11: release 1.0
 ===================
 
-Commit e4871cf, tagged ``v1.0``, built from a clean clone with ``make signoff THREADS=8 SIGNOFF_JOBS=8
+Commit e4871cf, release 1.0, built from a clean clone with ``make signoff THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--release``. The release runs every check of the sign-off, allows no pending row of the
 sign-off's own checks, and compares its main figures with runs/signoff.csv, which run 10 recorded. The
 whole ``make signoff`` took 3 h 4 min: the flow to GDS and the views 19 min, the sign-off command
