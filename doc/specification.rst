@@ -760,8 +760,10 @@ The ECO runs in these steps:
    takes its scan enable from that register.
 6. While the chains differ in length, only the shortest take a new flip-flop, the nearest pair of flip-flop
    and chain first, after the chain member nearest to it that is not the chain's last. The chains then
-   still differ by one at most, and scan pins and chain ends stay where they are. A flip-flop more than
-   40 um from its place in the chain reaches it through a buffer each way, placed at the driving end.
+   still differ by one at most, and scan pins and chain ends stay where they are. Each new scan link ends
+   in a hold delay cell beside the scan input that it feeds, since a new flip-flop hangs on another clock
+   gate copy than its chain neighbours. A flip-flop more than 40 um from its place in the chain reaches it
+   through a buffer each way, placed at the driving end.
 7. The wires of every net whose pins changed are removed, and those nets are routed again by incremental
    global and detailed routing. Release 1.0's last stage then adds fill and supplies, extracts the
    parasitics and writes the views, and the GDS is merged as for release 1.0.
