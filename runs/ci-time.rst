@@ -108,3 +108,15 @@ flow of run 14 ran beside it with eight threads:
     == ci checks, 126 s, exit 0
     == ci equivalence, 467 s, exit 0
     == ci early, 471 s, exit 0
+
+At commit 3aeee30, with the machine otherwise idle, ``.ci/run`` took 11 min 0 s on a clean clone and
+exited 0:
+
+.. code-block:: text
+
+    == ci eco, 70 s, exit 0
+    == ci sources, 284 s, exit 0
+    == ci sources_eco, 284 s, exit 0
+    == ci checks, 81 s, exit 0
+    == ci equivalence, 400 s, exit 0
+    == ci early, 449 s, exit 0
