@@ -294,20 +294,18 @@ $(ECO)/synth/iprs.v: $(ECO_STAMPS)/synth.sum $(PLATFORM_DIR)/done
 eco-synth: $(ECO)/synth/iprs.v
 
 # The ECO goes ahead only if the patched synthesis keeps every register of release 1.0 by name. The
-# comparison's own exit status ends the recipe: its report is written to a file and shown after, not
-# piped, since a pipe would give the status of its last command.
-register_check = ( $(PYTHON_EXE) scripts/compare_registers.py $(1) $(2) --added $(3) > $(4); status=$$?; \
-  cat $(4); exit $$status )
-
+# comparison runs bare, not into a pipe, so that its own exit status stops the recipe.
 $(ECO)/synth/patch.txt: $(ECO)/synth/iprs.v $(BUILD)/synth/iprs.v scripts/compare_registers.py scripts/eco_cones.py
-	$(call register_check,$(BUILD)/synth/registers.tsv,$(ECO)/synth/registers.tsv,$(ECO)/synth/added.txt,$(ECO)/synth/registers.txt)
+	$(PYTHON_EXE) scripts/compare_registers.py $(BUILD)/synth/registers.tsv $(ECO)/synth/registers.tsv \
+	  --added $(ECO)/synth/added.txt
 	$(PYTHON_EXE) scripts/eco_cones.py $(ECO)/synth/iprs.v $(ECO)/synth/registers.tsv $(ECO)/synth/added.txt $@.new
 	mv $@.new $@
 
 # the comparison the other way round drops registers, and must stop the ECO
 eco-registers-fails: $(ECO)/synth/iprs.v $(BUILD)/synth/iprs.v
 	@mkdir -p $(ECO)/tests
-	$(call expect_failure,eco_registers_reversed,$(call register_check,$(ECO)/synth/registers.tsv,$(BUILD)/synth/registers.tsv,$(ECO)/tests/added.txt,$(ECO)/tests/registers.txt),registers)
+	$(call expect_failure,eco_registers_reversed,$(PYTHON_EXE) scripts/compare_registers.py $(ECO)/synth/registers.tsv \
+	  $(BUILD)/synth/registers.tsv --added $(ECO)/tests/added.txt,registers)
 
 # the ECO on release 1.0's final database: cones, places, clocks, scan, incremental routing
 $(ECO_STAMPS)/eco.sum: $(BUILD)/final/iprs.odb $(ECO)/synth/patch.txt flow/eco.tcl $(LAYOUT_COMMON) FORCE

@@ -291,9 +291,9 @@ rules after it was written.
      - serious
      - The register comparison's report was piped to ``tee``, so make saw the status of ``tee``: a missing
        or renamed register printed FAIL and the ECO went on.
-     - The comparison writes its report to a file and the recipe ends with the comparison's own status.
-       ``make eco-registers-fails`` runs the same recipe.
+     - The comparison runs bare in the recipe, so that its own exit status stops make; its report goes to
+       make's output. ``make eco-registers-fails`` shows the comparison failing on reversed lists.
      - With one register renamed in a copy of the patched register list, the old recipe's pipe printed
-       FAIL and exited 0. On commit 760e66b the same copy stopped make at ``patch.txt`` with exit 2,
-       the restored list passed, and ``make eco-registers-fails`` fails the reversed comparison on 14
-       missing names.
+       FAIL and exited 0. With the comparison run bare, the same copy stopped make at ``patch.txt``
+       with exit 2, the restored list passed, and ``make eco-registers-fails`` fails the reversed
+       comparison on 14 missing names.

@@ -166,8 +166,8 @@ while {[llength $dead]} {
 
 # first places
 # Each new cell starts at the mean place of the cells on its nets: the driver of a start net, since
-# those fan out widely, and every cell of a new net. Fifty rounds of
-# averaging settle the cells that only see each other.
+# those fan out widely, and every cell of a new net. Fifty rounds of averaging settle the cells that
+# only see each other.
 set anchors {}
 foreach name $new_cells {
     set inst [$block findInst $name]
