@@ -28,7 +28,7 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 12     c30b61c   ECO of release 1.1,  +44.2     0           +9.4    --        0      86,188       27,379      r12-ttl-eco.rst
                  sign-off (failed)
 13     7a6f6ec   ECO, sign-off        +44.2     0           +9.4    --        0      86,188       27,379      r12-ttl-eco.rst
-                 (timing only)
+                 (timing, partial)
 14     5e1a013   ECO, sign-off        +56.2     0           +8.0    --        0      86,188       27,379      r14-ttl-record.rst
                  (whole),
                  SIGNOFF PASS

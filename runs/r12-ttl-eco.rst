@@ -74,6 +74,14 @@ only the layout's shapes therefore stand for run 13 (placement, macros, grid, ro
 LVS). Run 13 began to run the checks that read names again, and run 14 ran every check on the mended
 ECO.
 
+==========================================  ===============================  ===============================
+item                                        run 12 (commit c30b61c)          runs 13 and 14 (7a6f6ec, 5e1a013)
+==========================================  ===============================  ===============================
+brackets in the new flip-flops' names       bare (``g_slice[0]...``)         escaped (``g_slice\[0\]...``)
+nets without parasitics, each corner        60 of 85,139                     0
+sign-off parasitics check                   FAIL                             PASS, 3 of 3 items
+==========================================  ===============================  ===============================
+
 Run 13
 ------
 
