@@ -66,7 +66,11 @@ folder is committed.
 file               content                                                             written by
 =================  ==================================================================  ==================
 ``iprs.gds``       the routed block with the kit's cells merged, on M1 to M7 only,     ``make gds``
-                   checked for shapes on M8, M9, V7 and V8 before it is copied
+                   checked for shapes on M8, M9, V7 and V8 before it is copied. The
+                   kit has no layout for ``fakeram7_64x256``, so its eight cells are
+                   empty: the four of ``g_bank[0]`` are placed FN (mirrored about the
+                   y axis) and the four of ``g_bank[1]`` N. The chip must merge the
+                   memory's own layout into them before chip-level DRC and LVS.
 ``iprs.lef``       the abstract: outline, signal and supply pins as laid out, and M1   ``make views``
                    to M7 obstructed over the whole block
 ``iprs_ss.lib``,   timing views at SS, TT and FF on the extracted parasitics, each     ``make views``
@@ -219,8 +223,9 @@ rule                                value
 length after power-up or scan       at least 12 cycles low (L + 2, with the output edge L = 10)
 neighbours in reset                 the aggregator, the match-action stage and the buffer writer
                                     are held in reset for at least as long
-first cycle after reset             the word on ``agg_*`` in the first cycle with ``rst_n`` high is
-                                    accepted
+first cycle after reset             words on ``agg_*`` are accepted from the first word that holds a
+                                    start, and the word in the first cycle with ``rst_n`` high only if
+                                    it holds one
 outputs during reset                arbitrary at the first 11 edges of the reset, the last a
                                     closing word, and from the 12th edge ``hv0_valid``,
                                     ``hv1_valid`` and ``pd_valid`` stay low until accepted words

@@ -40,7 +40,8 @@ port                 dir   width  edge   meaning
 Normal operation
 ----------------
 
-A word that is on ``agg_*`` with ``agg_valid`` high in cycle t, while ``rst_n`` is high, is accepted. It leaves
+A word that is on ``agg_*`` with ``agg_valid`` high in cycle t, while ``rst_n`` is high, is accepted, except
+after a reset, when words are accepted from the first word that holds a start (Where requests meet). It leaves
 on ``pd_*`` with ``pd_valid`` high in cycle t + 10, with its data and markers unchanged. In the same cycle,
 ``hv0_valid`` is high with the vector of the packet that starts in half 0 of that word, if one does, and
 ``hv1_valid`` likewise for half 1. The latency is 11 cycles port to port for every word and every vector, and

@@ -156,8 +156,9 @@ IPv4
 IPv6 extension headers
    Hop-by-hop (0), routing (43), destination options (60) and fragment (44) headers are followed, up to
    two. A fragment header whose offset (bytes 2 and 3, bits 15:3) is not zero ends the parse like a
-   non-first IPv4 fragment. A third extension header, or any other next header, is unsupported. The IP
-   protocol field of the vector holds the last next-header value read.
+   non-first IPv4 fragment, and its next header stands in the IP protocol field. A third extension header,
+   or any other next header, is unsupported. The IP protocol field of the vector holds the last next-header
+   value read.
 
 Tunnels
    The UDP destination port is compared with the VXLAN port first, then with the GENEVE port. The tunnel
@@ -167,8 +168,8 @@ Tunnels
 Profiles
    Each source port has a 9-bit profile. A disabled protocol is treated as if the parser did not know it: a
    disabled VLAN turns the TPID compares off, a disabled MPLS, IPv4, IPv6, extension header, TCP/UDP or GRE
-   makes its next-header value unsupported, and a disabled VXLAN or GENEVE leaves the UDP payload unparsed.
-   The IPv4, IPv6 and TCP/UDP bits hold for the inner headers too.
+   makes its next-header value unsupported, and a disabled VXLAN or GENEVE port takes no part in the UDP
+   port compare. The IPv4, IPv6 and TCP/UDP bits hold for the inner headers too.
 
    ===  ===================
    bit  enables
@@ -298,9 +299,9 @@ field). IPv4 addresses take bits 31:0 of the 128-bit address fields, with the up
    * - 1023:1008
      - inner L4 destination port
 
-A header's type and offset are recorded when it is truncated, with its fields zero. The counts of VLAN tags
-and MPLS labels include a truncated tag or label. The outer IPv6 traffic class is bits 11:4 of its first
-two bytes, and its hop limit byte 7.
+A header's type and offset are recorded when it is truncated, with its fields zero. The counts of VLAN tags,
+MPLS labels and IPv6 extension headers include a truncated tag, label or extension header. The outer IPv6
+traffic class is bits 11:4 of its first two bytes, and its hop limit byte 7.
 
 TTL expired
    Bit 13 is set exactly when the outer L3 header's own fixed part lies within the parse limit and its TTL
@@ -417,12 +418,12 @@ Reset
 -----
 
 ``rst_n`` is synchronous, active low, and timed like data. The ingress qualifies ``agg_valid`` with the port
-itself, so it accepts nothing while ``rst_n`` is low and accepts the word in the first cycle after ``rst_n``
-rises. The reset then travels down the pipeline behind the data, one register a stage, replicated for
-fan-out. It clears the start valid bits of the slices (window, vector and output registers) and returns the
-configuration to its reset values. It clears neither the valid bits and markers of the packet data after
-the ingress nor those of the delay line, so words accepted before the reset, and the closing word below,
-drain and leave normally.
+itself, so it accepts nothing while ``rst_n`` is low. After ``rst_n`` rises, words are accepted from the first
+word that holds a start, and the word in the first cycle only if it holds one. The reset then travels down the
+pipeline behind the data, one register a stage, replicated for fan-out. It clears the start valid bits of the
+slices (window, vector and output registers) and returns the configuration to its reset values. It clears
+neither the valid bits and markers of the packet data after the ingress nor those of the delay line, so words
+accepted before the reset, and the closing word below, drain and leave normally.
 
 * If a packet is open at the ingress when ``rst_n`` falls (a start has been accepted without its end), the
   ingress sends one closing word in the first cycle of the reset: zero data, ``pd_eop`` and ``pd_err`` set
