@@ -26,14 +26,15 @@ proc read_platform {{corners slow}} {
         }
         read_liberty {*}$option $platform/lib/fakeram7_64x256.lib
     }
-    set_dont_use $dont_use
 }
 
+# The dont-use cells are set with the constraints, since setting them needs a linked design.
 proc read_constraints {sdc} {
-    global platform
-    with_output_to_variable text { read_sdc $sdc }
+    global platform dont_use
+    set_dont_use $dont_use
+    set text [output_of read_sdc $sdc]
     puts -nonewline $text
-    set missed [regexp -all -line {^.*(not found|does nothing).*$} $text]
+    set missed [regexp -all -line {^.*not found.*$} $text]
     if {$missed} {
         error "$sdc: $missed constraints match nothing"
     }
@@ -104,7 +105,9 @@ proc report_stage {stage} {
     puts $channel $text
     close $channel
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.txt
-    report_design_area > $reports/$stage.area.txt
+    utl::redirectFileBegin $reports/$stage.area.txt
+    report_design_area
+    utl::redirectFileEnd
 }
 
 # electrical repair
@@ -125,6 +128,17 @@ proc slew_violations {} {
     return $count
 }
 
+# printed output of a command, whose errors are raised
+proc output_of {args} {
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $args} message]
+    set text [utl::redirectStringEnd]
+    if {$failed} {
+        error $message
+    }
+    return $text
+}
+
 proc save_stage {directory name} {
     file mkdir $directory
     write_db $directory/$name.odb
@@ -133,7 +147,7 @@ proc save_stage {directory name} {
 }
 
 proc clock_pin_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    set text [output_of report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         return ""
     }

@@ -144,7 +144,7 @@ estimate_parasitics -placement
 # bring its registers closest to one latency below the tap, at both corners. With the slow and the fast
 # corner loaded, the latest arrival is the slow corner's and the earliest the fast one's.
 proc pin_arrivals {pin} {
-    set sta_pin [sta::db_to_sta_pin $pin]
+    set sta_pin [sta::find_pin [$pin getName]]
     return [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
 }
 
@@ -187,7 +187,7 @@ foreach inst [$block getInsts] {
         foreach cell $cells master $candidate {
             $cell swapMaster [[ord::get_db] findMaster $master]
         }
-        set slew [get_property [sta::db_to_sta_pin $output] slew_max_rise]
+        set slew [get_property [sta::find_pin [$output getName]] slew_max_rise]
         lassign [pin_arrivals $input] slow_in fast_in
         lassign [pin_arrivals $output] slow_out fast_out
         set choice [list $candidate [expr {$slow_out - $slow_in + $slow_wire}] [expr {$fast_out - $fast_in + $fast_wire}]]
@@ -401,7 +401,7 @@ dict for {name tap} $region_taps {
     set sharpest {}
     foreach cell $clock_tap_cells {
         $tap swapMaster [[ord::get_db] findMaster $cell]
-        set slew [get_property [sta::db_to_sta_pin [$tap findITerm Y]] slew_max_rise]
+        set slew [get_property [sta::find_pin [[$tap findITerm Y] getName]] slew_max_rise]
         set choice [list $cell {*}[tap_arrivals $tap]]
         if {$slew <= $clock_slew_limit} {
             lappend choices $choice
@@ -445,10 +445,9 @@ estimate_parasitics -placement
 report_clock_tree cts_tree
 
 # The repairs below would resize the hand-built taps and leaf drivers, and undo the balance.
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|tap|delay|free)_} [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
+set tree_cells [lmap inst [$block getInsts] {expr {[regexp {^clock_(trunk|tap|delay|free)_} [$inst getName]] ? $inst : [continue]}}]
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
 }
 
 # repair against the tree
@@ -463,7 +462,15 @@ set_dont_use $hold_cells
 set sram_buffers [sram_input_buffers $names]
 detailed_placement
 check_placement -verbose
+
+# The tree's cells are unmarked while the supplies are connected, since global_connect skips marked cells.
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
 check_supplies
 estimate_parasitics -placement
 

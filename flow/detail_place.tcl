@@ -12,7 +12,7 @@ estimate_parasitics -placement
 
 # port buffers and electrical repair
 buffer_ports
-repair_electrical -case_ports
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 report_stage repair_design

@@ -15,10 +15,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 # guides from the saved placement, then the detailed route
 global_route -congestion_iterations $congestion_iterations
-detailed_route -output_drc $reports/detail_route.drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
+detailed_route -output_drc $reports/detail_route.drc.rpt -verbose 1
 
 # repair on extracted wires
 # Earlier repairs worked on estimates, which read the shortest paths a few picoseconds long and miss
@@ -39,10 +36,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $reports/detail_route.drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
+detailed_route -output_drc $reports/detail_route.drc.rpt -verbose 1
 puts "detail_route: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $names]}] cells added in repair, [sram_input_buffers $names] of them on SRAM input nets"
 
 # violations left by the router

@@ -422,10 +422,7 @@ dict for {name flag} $touched {
 }
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $reports/eco.drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
 set channel [open $reports/eco.drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel

@@ -366,9 +366,9 @@ proc long_straps {net} {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set layer [[$box getTechLayer] getName]
-            if {$layer eq $strap_layer_vertical && [$box dy] >= [ord::microns_to_dbu $strap_pitch]} {
+            if {$layer eq $strap_layer_vertical && [$box getDY] >= [ord::microns_to_dbu $strap_pitch]} {
                 lappend straps [list 1 [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-            } elseif {$layer eq $strap_layer_horizontal && [$box dx] >= [ord::microns_to_dbu $strap_pitch]} {
+            } elseif {$layer eq $strap_layer_horizontal && [$box getDX] >= [ord::microns_to_dbu $strap_pitch]} {
                 lappend straps [list 0 [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
             }
         }

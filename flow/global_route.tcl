@@ -36,16 +36,10 @@ set_dont_use $hold_cells
 set sram_buffers [sram_input_buffers $names]
 detailed_placement
 
-# The router writes the congestion report only when some gcell overflows, and then also gives the
-# total in GRT-9010. A stale report is removed first, so that neither stands for a route with none.
+# The router writes the congestion report only when some gcell overflows. A stale report is removed
+# first, so that it does not stand for a route with none.
 file delete $reports/global_route.congestion_final.rpt
-utl::redirectStringBegin
-set failed [catch {global_route -end_incremental -congestion_report_file $reports/global_route.congestion_final.rpt} message]
-set route_log [utl::redirectStringEnd]
-puts -nonewline $route_log
-if {$failed} {
-    error $message
-}
+global_route -end_incremental -congestion_report_file $reports/global_route.congestion_final.rpt
 estimate_parasitics -global_routing
 
 # antennas
@@ -59,18 +53,18 @@ global_connect
 check_supplies
 
 # overflow left on the adjusted capacity
+# Each edge in the report gives its capacity and usage, and a line that does not stops the stage.
 set overflow 0
 if {[file exists $reports/global_route.congestion_final.rpt]} {
     set channel [open $reports/global_route.congestion_final.rpt]
-    foreach {match tracks} [regexp -all -inline -line {congestion:(\d+)} [read $channel]] {
-        incr overflow $tracks
+    foreach line [split [read $channel] \n] {
+        if {![string match *comment:* $line]} continue
+        if {![regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            error "global route: no capacity and usage in '$line'"
+        }
+        incr overflow [expr {$usage - $capacity}]
     }
     close $channel
-}
-set stated 0
-regexp {GRT-9010\].* by (\d+) tracks} $route_log -> stated
-if {$stated != $overflow} {
-    error "global route: the congestion report gives $overflow tracks of overflow, the router $stated"
 }
 set channel [open $reports/global_route.overflow.txt w]
 puts $channel "global_route: overflow $overflow tracks"

@@ -16,7 +16,7 @@ proc file_text {path} {
 
 # arrival of the clock at a register clock pin, midway between early and late
 proc clock_arrival {clock pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    set text [output_of report_arrival -scene $corner -digits 3 $pin]
     if {![regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "handoff: no rising $clock at [get_full_name $pin] in $corner"
     }

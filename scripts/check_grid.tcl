@@ -73,7 +73,7 @@ foreach layer_name $strap_layers {
             foreach swire [$net getSWires] {
                 foreach box [$swire getWires] {
                     if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-                    set width [expr {min([$box dx], [$box dy])}]
+                    set width [expr {min([$box getDX], [$box getDY])}]
                     set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing $width]}]
                     if {$vertical} {
                         lappend straps [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] \

@@ -124,7 +124,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
     foreach sink [clock_sinks $block] {
         set iterm [lindex $sink 0]
         set inst [$iterm getInst]
-        set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+        set value [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
         if {![string is double -strict $value] || $value > 1e6} {
             error "no clock arrival at [$inst getName]/[[$iterm getMTerm] getName]"
         }
