@@ -120,3 +120,15 @@ exited 0:
     == ci checks, 81 s, exit 0
     == ci equivalence, 400 s, exit 0
     == ci early, 449 s, exit 0
+
+At commit 58d4c5e, ``.ci/run`` took 8 min 22 s on a clean clone with an empty home and exited 0, while
+a layout run of about four threads went on beside it:
+
+.. code-block:: text
+
+    == ci eco, 49 s, exit 0
+    == ci sources_eco, 229 s, exit 0
+    == ci sources, 231 s, exit 0
+    == ci checks, 89 s, exit 0
+    == ci equivalence, 338 s, exit 0
+    == ci early, 356 s, exit 0

@@ -32,6 +32,9 @@ run    commit    stage reached        WNS (ps)  TNS (ps)    hold    overflow  DR
 14     5e1a013   ECO, sign-off        +56.2     0           +8.0    --        0      86,188       27,379      r14-ttl-record.rst
                  (whole),
                  SIGNOFF PASS
+15     07c5cb6   GDS of both          --        --          --      7         --     --           --          r15-openroad-commands.rst
+                 releases, files
+                 equal to run 14's
 =====  ========  ===================  ========  ==========  ======  ========  =====  ===========  ==========  ===============================
 
 runs/signoff.csv holds the main figures of run 10's whole sign-off (rows ``iprs``) and of run 14's
