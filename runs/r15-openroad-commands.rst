@@ -127,10 +127,12 @@ rounds. In a separate OpenROAD session on the same database, with four threads, 
 timer's full delay update. The tap balance then began. Its loop swaps a cell, reads the tap's slew
 through the stage's third timing-pin lookup, and then reads the arrivals of the tap's leaves. When the run
 was stopped after 3 h 10 min, the timer was in such an arrival read (a stack sample showed a full delay
-update under ``get_property`` of a pin arrival), so the third lookup had run. With 89 taps of 24 cells
-each, and a delay update of that length after each swap, the balance alone would take many hours. The
-repairs against the tree, and the supply connection around the do-not-touch marks, did not run in
-OpenROAD.
+update under ``get_property`` of a pin arrival), so the third lookup had run. The balance tries 24 cells at each of 89 taps, and had
+not finished after 21 min; the time it would need was not measured. The repairs against the tree, and
+the supply connection around the do-not-touch marks, did not run in OpenROAD within the stage. That
+connection was seen to work in OpenROAD on its own: on the saved placed database, a new buffer marked
+do-not-touch was skipped by ``global_connect`` (``ODB-0383``), and was connected to ``VDD`` and ``VSS`` when
+it was unmarked around the call, after which it was marked again.
 
 The insertion check ran to its end in OpenROAD and printed its five items:
 
