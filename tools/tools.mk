@@ -12,4 +12,10 @@ ECO_SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(ECO)/src/rtl/files.f -pla
 # layout: one Tcl script of flow/ a stage
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash
 
+# the global route's overflow figure against laypnr's own total, which OpenROAD does not print
+ifeq ($(LAYOUT_TOOL),laypnr)
+ROUTE_OVERFLOW_CHECK = bash tools/route_overflow.sh $(BUILD)/reports/global_route.final_route.log \
+                       $(BUILD)/reports/global_route.overflow.txt
+endif
+
 include tools/eqcheck.mk
