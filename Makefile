@@ -136,6 +136,7 @@ $(STAMPS)/global_route.sum: $(BUILD)/cts/iprs.odb flow/global_route.tcl $(LAYOUT
 
 $(BUILD)/global_route/iprs.odb: $(STAMPS)/global_route.sum
 	$(call run,global_route,$(LAYOUT_RUN) flow/global_route.tcl)
+	$(ROUTE_OVERFLOW_CHECK)
 
 # detailed route, and hold repair on its extracted wires
 EXTRACTION_RULES := $(INSTALLED_PLATFORM)/rcx_patterns.rules

@@ -37,9 +37,14 @@ set sram_buffers [sram_input_buffers $names]
 detailed_placement
 
 # The router writes the congestion report only when some gcell overflows. A stale report is removed
-# first, so that it does not stand for a route with none.
+# first, so that it does not stand for a route with none. The router's printed output is kept, so that
+# its own overflow total can be checked against the figure read from the report.
 file delete $reports/global_route.congestion_final.rpt
-global_route -end_incremental -congestion_report_file $reports/global_route.congestion_final.rpt
+set route_log [output_of global_route -end_incremental -congestion_report_file $reports/global_route.congestion_final.rpt]
+puts -nonewline $route_log
+set channel [open $reports/global_route.final_route.log w]
+puts -nonewline $channel $route_log
+close $channel
 estimate_parasitics -global_routing
 
 # antennas
