@@ -31,7 +31,9 @@ clock tree                      ``global_connect`` on do-not-touch      the tree
                                 tree cells, which OpenROAD skips        supplies are connected
 global-route overflow           the report's ``congestion:`` figures    usage less capacity of each edge in
                                 checked against a message of the        the report, which both tools write;
-                                layout tool                             a comment line without them stops
+                                layout tool, read in the stage          a comment line without them stops;
+                                                                        the router's total checked against
+                                                                        it by make with the layout tool
 ==============================  ======================================  ======================================
 
 A first build of these changes connected the tree's supplies before its cells were marked, ahead of the
@@ -58,6 +60,13 @@ release 1.1 netlist   ``6fea38f1245857c7d3de10e44ca917d96b2a14f26cdf96d71ad34351
 release 1.1 SPEF      ``b1b499d748782554b3be6b84b34c4901730af2a05817ccc0ac209f4c061eb09a``  equal
 release 1.1 database  ``7e2a461c609a830b2ba4241bef52e6be79b837cec93fb46afd1e9a61ebcb1149``  equal
 ====================  ====================================================================  =======
+
+Commit 07c5cb6 had dropped the check of the overflow figure against the router's own total, with the
+message it read. Commit e00b3a4 restores it outside the layout scripts: the stage keeps the final route's
+printed output in ``reports/global_route.final_route.log``, and make compares the router's total in it
+with the figure, through a script in the tools folder, which passed at 7 tracks on both. The comparison failed on a figure of 6 tracks, on an empty figure file and on a
+missing log. With that commit the global-route stage ran again on the same build, gave the same DEF,
+and left every later stage and both releases' final files as above.
 
 Every intermediate DEF of release 1.0, from the floorplan to the route, was also equal to that of a build
 of the previous commit on the same machine. The overflow read from the congestion report is still
